@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who had only the requirements and the
+plan, each working concrete cases through it. Every fault they could show is
+listed here with the fix now in the specification and the bench run or flow run
+that covers it. The bench runs are named after their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Beat ``ength: 5\r\n\r\nhell`` then ``oGET /b HTTP/1.1``. The count came
+       from the dictionary path at cycle 10, after the aligner had already
+       classified the next beat, so ``hello`` was parsed or ``GET /b`` skipped.
+     - serious
+     - Content-Length, Transfer-Encoding and Host are matched in the front end
+       and their values converted at line rate. A pass that starts in a counted
+       body waits for its count (count wait, 4 cycles).
+     - ``framing``: Content-Length one and three beats before the header end,
+       bodies of 0, 5 and 40 bytes, next request mid-beat
+   * - R2
+     - Segment 1 ends ``Content-Length: 10\r\nUser-Ag``, segment 2 continues
+       ``ent: x\r\n\r\n0123456789GET /b``. The state needed about 90 bits against
+       64 and was written before the count existed.
+     - serious
+     - The whole parse state is kept: 64 bits in the macro and a flip-flop
+       extension of 128 rows. It is written when the segment's last pass
+       leaves P5, and a segment whose flow's write is in flight waits.
+     - ``splits``: cuts inside names, Content-Length values and Host values;
+       flows A, B, A with a short B
+   * - R3
+     - ``GET /a HTTP/1.1\r\nHost: x\r\n\r\nGET /b ...`` on one flow went
+       opaque, so ``/b`` gave no records.
+     - serious
+     - Framing follows RFC 9112 section 6: a request without either field has
+       no body.
+     - ``framing``: pipelined requests without bodies, a response without a
+       length
+   * - R4
+     - With ``SLOTS`` = 2, ``st: x\r\nA: 1\r\nUse`` has three name spans and
+       ``x\r\nAb: 1\r\nC: 2\r\n`` three value spans. The third was dropped.
+     - serious
+     - A pass carries ``SLOTS`` + 1 name spans and ``SLOTS`` + 1 value spans.
+     - ``slots``: both beats, also at a segment end
+   * - R5
+     - ``DNT: 1\r\nTE: x\r\n`` ends two names in one beat. One 64-bit record a
+       cycle held two-name beats to 70.4 Gb/s.
+     - serious
+     - 32-bit records, two to a 64-bit transfer.
+     - ``slots``: sustained two-name beats; ``workload``: throughput and the
+       12-cycle bound
+   * - R6
+     - With the name-store macro taken from ``h[12:11]``, short names clashed
+       one time in four and the workload read about 112 Gb/s.
+     - serious
+     - Macro ``h[1:0]``, and one definition of a conflict (bank or macro) in
+       the specification, model and bench.
+     - ``conflicts``: stall count predicted exactly by the model
+   * - R7
+     - ``: 5\r\nHost: ab\r\n`` ends two handled names in one beat. The second
+       descriptor fetch was arbitrated after the tag compare and arrived after
+       its value had passed.
+     - serious
+     - Fetches are arbitrated at P5 with the lookups, one a round. A second
+       fetch in a pass costs one round.
+     - ``fetch``: that beat, and Host with Transfer-Encoding
+   * - R8
+     - An XOR2xp5 with fanout 3 reaches about 103 ps at SS, legal in A0 and
+       over B0's 90 ps. Short hold paths between 5 and 10 ps of slack can need
+       more than B0's 4% budget.
+     - moderate
+     - A0 repairs to internal targets below its limits and keeps room near
+       fast-corner hold endpoints. The B0 script runs on every routed A0.
+     - run records: B0 touched-instance count for each routed A0 (not run
+       yet)
+   * - R9
+     - The pipeline's flip-flops alone took 4,000 um2, leaving 0.064 um2 for
+       each other cell.
+     - moderate
+     - Cell area and the core were re-estimated; the first synthesis replaces
+       the estimate.
+     - run records: first synthesis cell, flip-flop and area counts
+   * - R10
+     - ``dnt`` and ``x-forwarded-for`` hash to bank 3, row 6. Direct mapped, one
+       could not be loaded.
+     - moderate
+     - Two ways a set with 8-bit tags, loader refusals stated, and the name
+       store's capacity (about 1,000 names) stated.
+     - ``loader``: both names loaded, a third name refused
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Flow 5 has ``Content-Length: 5`` and its segment ends after
+       ``Transfer-Enc``. Flow 6 sends a segment, then flow 5 sends
+       ``oding: chunked``. With a pending count the cut name kept no state, so
+       the body was skipped by count, and a second Content-Length cut the same
+       way escaped the duplicate check. The line number had no field either.
+     - serious
+     - Nothing is dropped at a segment end: the whole state, line number
+       included, is saved (R2's fix).
+     - ``splits`` and ``framing``
+   * - S2
+     - CRC-32C is linear, so a name with the hash and length of
+       ``content-length`` is easily computed. A request with that name and the
+       value 40 made the block skip the start of the next request.
+     - serious
+     - The three framing names are matched byte by byte, also across beats and
+       segments. A hash match alone never affects framing.
+     - ``framing``: the forged name
+   * - S3
+     - A chunked POST followed by ``GET /b`` on one flow. The flow went opaque
+       after the chunked message and lost every later header line.
+     - serious
+     - Chunk-size lines are parsed, chunk data skipped by count, and the
+       trailer followed back to a start line.
+     - ``framing``: chunked message then a request with a Host line
+   * - S4
+     - A flow goes opaque, software clears it, and the next segment of the
+       same flow follows directly. It continued from the live state and stayed
+       opaque.
+     - serious
+     - A clear marks the flow. Its next segment starts from the reset state
+       whether it reads the saved state or continues the live one.
+     - ``registers``: clear between two segments of one flow
+   * - S5
+     - Single-beat segments A, B, A, B. Each A waits for the previous A's
+       state write, so two beats pass in six cycles (47 Gb/s) and a record can
+       leave after about 15 cycles.
+     - serious
+     - Not fixed. The flow-state wait is a stated stall, counted in
+       ``WAIT_STALLS`` and predicted by the model. Forwarding the live states of
+       the flows in S1 to P6 by flow ID would remove it.
+     - ``splits``: alternating single-beat segments, wait count checked;
+       listed as open
+   * - S6
+     - Two lines ``ab: cd\r\n`` a beat, both on one bank, keep that bank busy
+       every cycle. The loader never got the bank and the register port hung.
+     - moderate
+     - A loader access that waited 32 rounds is served first, and the clashing
+       lookups wait one round.
+     - ``loader``: insert under sustained traffic on its bank

@@ -1,0 +1,205 @@
+import filecmp
+import os
+import subprocess
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from hdp_model import (  # noqa: E402
+    Block, EMPTY, HIT, LONG, MISS, REG_FLOW_CLEAR, REG_LOAD_CMD, REG_LOAD_HASH, REG_LOAD_INFO, Request,
+    TAG_HIT, arbitration_rounds, beats_from_bytes, crc32c, pack_record, unpack_record,
+)
+from gen_cases import forged_name  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def lookup(bank, macros):
+    return Request("lookup", bank, frozenset(macros))
+
+
+def fetch(bank):
+    return Request("fetch", bank, frozenset())
+
+
+def run(data_by_segment, slots=2, names=(), events=None):
+    block = Block(slots)
+    for row, name in enumerate(names):
+        block.load_name(name, row, 0x100 + row)
+    beats = []
+    for flow, data in data_by_segment:
+        beats += beats_from_bytes(flow, data)
+    block.run(beats, events)
+    return block
+
+
+def statuses(block):
+    return [unpack_record(record)["status"] for record in block.records]
+
+
+# HASH AND RECORDS
+
+def test_crc32c():
+    assert crc32c(b"123456789") == 0xE3069283
+    assert crc32c(b"dnt") == 0x1ADE0833
+    assert crc32c(b"host") == 0x959CFD20
+
+
+def test_record_fields():
+    block = run([(5, b"GET / HTTP/1.1\r\nX: 1\r\nHost: a\r\n\r\n")], names=[b"host"])
+    assert block.records == [pack_record(5, 0, MISS, 0, 0), pack_record(5, 1, HIT, 0x100, 3)]
+
+
+def test_empty_long_and_malformed():
+    block = run([(1, b"GET / HTTP/1.1\r\nbad line\r\n: v\r\n" + b"n" * 33 + b": v\r\n\r\n")])
+    assert statuses(block) == [EMPTY, LONG]
+    assert [unpack_record(record)["line"] for record in block.records] == [1, 2]
+    assert block.counters["MALFORMED_LINES"] == 1
+
+
+# ARBITRATION
+
+def test_arbitration_rounds():
+    assert arbitration_rounds([]) == 1
+    assert arbitration_rounds([lookup(5, {1}), lookup(6, {2})]) == 1
+    assert arbitration_rounds([lookup(5, {1}), lookup(5, {1})]) == 2
+    assert arbitration_rounds([lookup(5, {1}), lookup(1, {1})]) == 2
+    assert arbitration_rounds([lookup(5, {1, 2}), lookup(2, {2})]) == 2
+    assert arbitration_rounds([fetch(0), fetch(2), lookup(4, {0}), lookup(0, {0})]) == 2
+    assert arbitration_rounds([fetch(2), lookup(2, {2})]) == 2
+    assert arbitration_rounds([lookup(3, {3}), lookup(3, {3}), lookup(3, {3})]) == 3
+
+
+def test_conflict_stall_counted():
+    first = next(bytes([a, b]) for a in range(97, 123) for b in range(97, 123) if crc32c(bytes([a, b])) & 7 == 5)
+    second = next(bytes([a, b]) for a in range(97, 123) for b in range(97, 123)
+                  if crc32c(bytes([a, b])) & 7 == 5 and bytes([a, b]) != first)
+    block = run([(1, b"GET / HTTP/1.1\r\n" + first + b": 1\r\n" + second + b": 2\r\n\r\n")])
+    assert block.counters["CONFLICT_STALLS"] == 1
+
+
+# PASSES AND WAITS
+
+def test_passes_per_slots():
+    beat = b"GET / HTTP/1.1\r\na:1\nb:2\nc:3\nd:4\n"
+    for slots, passes in ((1, 4), (2, 2), (3, 2)):
+        block = run([(1, beat + b"\n")], slots=slots)
+        assert block.counters["PASS_STALLS"] == passes - 1, slots
+
+
+def test_count_wait_in_header_end_beat():
+    block = run([(1, b"GET / HTTP/1.1\r\nContent-L" + b"ength: 5\r\n\r\nhell" + b"oGET /b HTTP/1.1\r\nA: 1\r\n\r\n")])
+    assert block.counters["WAIT_STALLS"] == 3
+    assert block.counters["PASS_STALLS"] == 1
+    assert [unpack_record(record)["line"] for record in block.records] == [0, 0]
+
+
+def test_flow_state_wait_alternating():
+    block = run([(1 + index % 2, b"GET / HTTP/1.1\r\n") for index in range(6)])
+    assert block.counters["WAIT_STALLS"] == 10
+
+
+def test_live_continuation_never_waits():
+    block = run([(1, b"GET / HTTP/1.1\r\n"), (1, b"Host: a\r\n\r\n")])
+    assert block.counters["WAIT_STALLS"] == 0
+
+
+# FRAMING
+
+def test_split_transfer_encoding_is_kept():
+    block = run([(5, b"POST / HTTP/1.1\r\nTransfer-Enc"), (6, b"GET / HTTP/1.1\r\n\r\n"),
+                 (5, b"oding: chunked\r\n\r\n5\r\nhello\r\n0\r\n\r\nGET /b HTTP/1.1\r\nHost: x\r\n\r\n")],
+                names=[b"transfer-encoding"])
+    assert statuses(block) == [TAG_HIT, MISS]
+    assert block.counters["OPAQUE_EVENTS"] == 0
+
+
+def test_forged_name_has_no_framing_effect():
+    forged = forged_name()
+    assert forged != b"content-length" and len(forged) == 14 and crc32c(forged) == crc32c(b"content-length")
+    block = run([(1, b"POST / HTTP/1.1\r\n" + forged + b": 5\r\n\r\nGET /b HTTP/1.1\r\nA: 1\r\n\r\n")],
+                names=[b"content-length"])
+    assert statuses(block) == [MISS, MISS]
+    assert block.values == []
+
+
+def test_response_goes_opaque_until_cleared():
+    response = b"HTTP/1.1 200 OK\r\n\r\nGET /x HTTP/1.1\r\nA: 1\r\n\r\n"
+    block = run([(3, response), (3, b"GET /y HTTP/1.1\r\nB: 1\r\n\r\n")])
+    assert block.counters["RECORDS"] == 0 and block.counters["OPAQUE_EVENTS"] == 1
+    block = run([(3, response), (3, b"GET /y HTTP/1.1\r\nB: 1\r\n\r\n")], events={1: [(REG_FLOW_CLEAR, 3)]})
+    assert block.counters["RECORDS"] == 1
+
+
+def test_protocol_error_restores_saved_state():
+    beats = beats_from_bytes(1, b"GET / HTTP/1.1\r\n") + beats_from_bytes(1, b"A: 1\r\nB", tlast=False)
+    beats += beats_from_bytes(2, b"GET / HTTP/1.1\r\n\r\n") + beats_from_bytes(1, b"C: 1\r\n\r\n")
+    block = Block()
+    block.run(beats)
+    assert block.counters["PROTOCOL_ERRORS"] == 1
+    assert [unpack_record(record)["line"] for record in block.records] == [0, 0]
+
+
+# LOADER
+
+def test_loader_results():
+    block = Block()
+    set_bits = crc32c(b"dnt") & 0x7FF
+    assert crc32c(b"x-forwarded-for") & 0x7FF == set_bits
+    block.load_name(b"dnt", 0, 1)
+    assert block.load_result == 0
+    block.load_name(b"x-forwarded-for", 1, 2)
+    assert block.load_result == 0
+    block.load_name(b"other", 2, 3, hash_value=set_bits | (0x55 << 11))
+    assert block.load_result == 1
+    block.reg_write(REG_LOAD_HASH, crc32c(b"dnt"))
+    block.reg_write(REG_LOAD_INFO, 2)
+    block.reg_write(REG_LOAD_CMD, 2)
+    assert block.load_result == 0
+    block.reg_write(REG_LOAD_CMD, 2)
+    assert block.load_result == 2
+    block.load_name(b"x", 3, 4, hash_value=0x7F8)
+    assert block.load_result == 3
+    assert block.counters["LOADER_REFUSALS"] == 3
+
+
+# REJECTED INPUTS
+
+def test_wrong_expectation_is_rejected():
+    block = run([(5, b"GET / HTTP/1.1\r\nHost: a\r\n\r\n")], names=[b"host"])
+    wrong = [pack_record(5, 0, MISS, 0, 3)]
+    assert block.records != wrong
+    try:
+        Block(slots=4)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("SLOTS = 4 was accepted")
+
+
+def test_generator_is_deterministic():
+    with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
+        for folder in (first, second):
+            subprocess.run([sys.executable, os.path.join(HERE, "gen_cases.py"), "--out", folder], check=True,
+                           stdout=subprocess.DEVNULL)
+        comparison = filecmp.dircmp(first, second)
+        assert comparison.left_list == comparison.right_list
+        for run_name in comparison.left_list:
+            inner = filecmp.dircmp(os.path.join(first, run_name), os.path.join(second, run_name))
+            _, mismatch, errors = filecmp.cmpfiles(inner.left, inner.right, inner.left_list, shallow=False)
+            assert not mismatch and not errors, run_name
+
+
+if __name__ == "__main__":
+    failed = 0
+    tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for name, test in tests:
+        try:
+            test()
+            print("PASS", name)
+        except Exception as error:
+            failed += 1
+            print("FAIL", name, repr(error))
+    print("%d of %d tests passed" % (len(tests) - failed, len(tests)))
+    sys.exit(1 if failed else 0)
