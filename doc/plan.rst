@@ -31,9 +31,11 @@ Byte stream and message parsing
 Each flow is parsed as an ordered byte stream. Bytes of a beat lane whose
 ``s_axis_tkeep`` bit is 0 are not part of the stream. The parse follows RFC
 9112 sections 2 to 7, reduced to the rules below. Bytes are compared after
-lowercasing ``A`` to ``Z``. LF (0x0A) ends every line. In the phases that
-parse lines, CR (0x0D) is dropped wherever it appears, so CRLF and a bare LF
-end a line alike. In BODY and CHUNK_DATA every byte counts. SP and HTAB are
+lowercasing ``A`` to ``Z``. LF (0x0A) ends every line. A line whose bytes
+before the LF are all CR (0x0D), or that has none, is blank, so CRLF and a bare
+LF end a line alike. In values CR is dropped. In names and start lines it is an
+ordinary byte, and in chunk-size lines it ends the digits. In BODY and
+CHUNK_DATA every byte counts. SP and HTAB are
 whitespace (OWS).
 
 Each flow is in one of these phases.
@@ -43,8 +45,7 @@ phase            bytes and what ends the phase
 ===============  ==============================================================
 START            The start line, up to its LF. The message is a response when
                  its first two bytes are ``HT``, else a request. Then HEADER.
-HEADER           Header lines. A line whose only bytes before the LF are CR is
-                 the header end. Other lines are header lines (below).
+HEADER           Header lines. A blank line is the header end. Other lines are header lines (below).
                  At the header end the framing rule chooses the next phase.
 BODY             A counted body. Exactly ``count`` bytes are skipped, then
                  START.
@@ -52,8 +53,8 @@ CHUNK_SIZE       A chunk-size line up to its LF (below).
 CHUNK_DATA       ``count`` bytes of chunk data are skipped, then CHUNK_END.
 CHUNK_END        Bytes up to and including the next LF are skipped, then
                  CHUNK_SIZE.
-TRAILER          Trailer lines, skipped without records, up to a line whose
-                 only bytes before the LF are CR. Then START.
+TRAILER          Trailer lines, skipped without records, up to a blank line.
+                 Then START.
 OPAQUE           Every byte is skipped until the flow is cleared through the
                  register port.
 ===============  ==============================================================
@@ -62,7 +63,8 @@ Header lines
 ~~~~~~~~~~~~
 
 A header line is split at its first colon. The bytes before it, lowercased,
-are the name. Names are not checked for token characters. The bytes after the
+are the name, from the byte after the previous LF. Names are not checked for
+token characters. The bytes after the
 colon up to the LF, with leading OWS and every CR removed, are the value.
 
 * A line with no colon is malformed. It gets a line number, gives no record,
@@ -172,10 +174,13 @@ first pass) with the flow's state, and parses to the beat's end unless one of
 these comes first, in which case the pass ends after that lane and the next
 pass starts at the following lane:
 
-* the colon of the pass's ``SLOTS``-th name end, when the rest of the beat
-  would hold another name end;
-* the LF of a header end that chooses BODY;
-* the LF of a chunk-size line that chooses CHUNK_DATA.
+* the LF of a header end, when the message is a response or has a
+  Content-Length or Transfer-Encoding line (the next pass starts in the phase
+  that the framing rule chooses);
+* the LF of a chunk-size line.
+
+If the lanes up to that end would hold more than ``SLOTS`` name ends, the pass
+ends instead at the colon of its ``SLOTS``-th name end.
 
 A pass never ends on the beat's last valid lane for these reasons: a beat whose
 last byte is such an LF takes one pass. Each pass carries at most ``SLOTS`` name

@@ -467,19 +467,18 @@ class Block:
         # pass cuts
         last_valid = lanes[-1]
         name_end_lanes = [lane for lane, kind, _ in events if kind == "name_end"]
+        hard_cuts = sorted({lane for lane, kind, _ in events if kind == "cut" and lane != last_valid})
         cuts = []
-        ends_in_pass = 0
-        for lane, kind, _ in events:
-            cut = False
-            if kind == "name_end":
-                ends_in_pass += 1
-                if ends_in_pass == self.slots and any(other > lane for other in name_end_lanes):
-                    cut = True
-            elif kind == "cut":
-                cut = True
-            if cut and lane != last_valid:
-                cuts.append(lane)
-                ends_in_pass = 0
+        first = lanes[0]
+        while True:
+            end = next((lane for lane in hard_cuts if lane >= first), last_valid)
+            ends = [lane for lane in name_end_lanes if first <= lane <= end]
+            if len(ends) > self.slots:
+                end = ends[self.slots - 1]
+            if end == last_valid:
+                break
+            cuts.append(end)
+            first = min(lane for lane in lanes if lane > end)
         bounds = []
         first = lanes[0]
         for cut in cuts:
@@ -573,7 +572,11 @@ class Block:
             if state.count == 0:
                 state.phase = CHUNK_END
             return
-        if phase == OPAQUE or byte == CR:
+        if phase == OPAQUE:
+            return
+        if byte == CR and phase in (START, TRAILER):
+            if phase == START and len(state.start_bytes) < 2:
+                state.start_bytes += bytes([byte])
             return
         if phase == START:
             if byte == LF:
@@ -588,6 +591,7 @@ class Block:
             return
         if phase == CHUNK_SIZE:
             if byte == LF:
+                events.append((lane, "cut", None))
                 if state.chunk_digits == 0 or state.chunk_digits > 12:
                     self.go_opaque(state)
                 elif state.chunk_value == 0:
@@ -597,7 +601,6 @@ class Block:
                     state.phase = CHUNK_DATA
                     state.count = state.chunk_value
                     state.count_source = (beat_index, lane)
-                    events.append((lane, "cut", None))
                 state.chunk_digits = 0
                 state.chunk_value = 0
                 state.chunk_in_digits = True
@@ -624,7 +627,7 @@ class Block:
     def header_byte(self, state, byte, lane, beat_index, flow, events):
         if state.sub in (LINE_START, NAME):
             if byte == LF:
-                if state.sub == LINE_START:
+                if state.sub == LINE_START or all(value == CR for value in state.name):
                     self.header_end(state, lane, events)
                 else:
                     self.count("MALFORMED_LINES")
@@ -657,6 +660,8 @@ class Block:
             return
 
         # value bytes
+        if byte == CR:
+            return
         if byte == LF:
             self.value_end(state, lane, beat_index, flow, events)
             self.next_line(state)
@@ -724,6 +729,8 @@ class Block:
             events.append((lane, "host_end", (state.field_id, line, flow)))
 
     def header_end(self, state, lane, events):
+        if state.response or state.cl_seen or state.te_seen:
+            events.append((lane, "cut", None))
         if state.te_seen and state.te_chunked:
             state.phase = CHUNK_SIZE
             state.chunk_digits = 0
@@ -740,7 +747,6 @@ class Block:
             else:
                 state.phase = BODY
                 state.count = state.cl_count
-                events.append((lane, "cut", None))
         elif not state.response:
             state.phase = START
             state.start_bytes = b""
