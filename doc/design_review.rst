@@ -25,7 +25,7 @@ First review
      - serious
      - Content-Length, Transfer-Encoding and Host are matched in the front end
        and their values converted at line rate. A pass that starts in a counted
-       body waits for its count (count wait, 4 cycles).
+       body waits for its count (framing wait, 4 cycles).
      - ``framing``: Content-Length one and three beats before the header end,
        bodies of 0, 5 and 40 bytes, next request mid-beat
    * - R2
@@ -73,7 +73,7 @@ First review
      - serious
      - Fetches are arbitrated at P5 with the lookups, one a round. A second
        fetch in a pass costs one round.
-     - ``fetch``: that beat, and Host with Transfer-Encoding
+     - ``conflicts``: that beat, and Host with Transfer-Encoding
    * - R8
      - An XOR2xp5 with fanout 3 reaches about 103 ps at SS, legal in A0 and
        over B0's 90 ps. Short hold paths between 5 and 10 ps of slack can need

@@ -28,8 +28,10 @@ value chosen from the cell count (see the run records).
 Byte stream and message parsing
 -------------------------------
 
-Each flow is parsed as an ordered byte stream. Bytes of a beat lane whose
-``s_axis_tkeep`` bit is 0 are not part of the stream. The parse follows RFC
+Each flow is parsed as an ordered byte stream. The bytes of a beat are its
+lanes 0 to *n* - 1, where ``s_axis_tkeep`` is 2^n - 1 (*n* from 0 to 16). A beat
+with any other ``tkeep`` is a protocol error (counted in ``PROTOCOL_ERRORS``),
+and only its lanes below the first 0 bit are taken. The parse follows RFC
 9112 sections 2 to 7, reduced to the rules below. Bytes are compared after
 lowercasing ``A`` to ``Z``. LF (0x0A) ends every line. A line whose bytes
 before the LF are all CR (0x0D), or that has none, is blank, so CRLF and a bare
@@ -195,10 +197,12 @@ exactly one counter.
 
 Extra passes (``PASS_STALLS``)
    Each pass after a beat's first costs one cycle.
-Count wait (``WAIT_STALLS``)
-   A pass that starts in BODY or CHUNK_DATA starts at least 4 cycles after the
-   pass that held the LF of the line that gave its count (the Content-Length
-   line or the chunk-size line). Each cycle of waiting costs one cycle.
+Framing wait (``WAIT_STALLS``)
+   A *framing point* is the LF of a header end whose message is a response or
+   has a Content-Length or Transfer-Encoding line, or the LF of a chunk-size
+   line. The first pass of the flow that starts after a framing point starts at
+   least 4 cycles after the pass that held it, since the next phase and any
+   count are decided in P2 to P4. Each cycle of waiting costs one cycle.
 Flow-state wait (``WAIT_STALLS``)
    A beat that starts a segment of flow F reads F's saved state, unless the
    beat accepted just before it was F's with ``tlast`` (then the segment
@@ -223,8 +227,8 @@ The stall counters and the model follow this cycle model. In each cycle:
    happens in this cycle.
 #. Otherwise every pass moves one stage on (P5 to P6 and so on), and S1
    emits its next pass into P2, or a bubble.
-#. S1 holding a beat with passes left emits the next one, unless that pass
-   starts in BODY or CHUNK_DATA and the count wait applies. A waiting cycle
+#. S1 holding a beat with passes left emits the next one, unless the framing
+   wait applies to it. A waiting cycle
    emits a bubble and counts in ``WAIT_STALLS``. Each pass after a beat's
    first counts once in ``PASS_STALLS``.
 #. When S1 emitted its beat's last pass in this cycle, or holds nothing, the
@@ -234,9 +238,9 @@ The stall counters and the model follow this cycle model. In each cycle:
    nowhere.
 
 The input takes a new beat into S0 whenever S0 is empty or its beat moves on.
-``s_axis_tready`` comes from a register, so the block accepts through a
-two-entry skid buffer ahead of S0, which changes no count when ``s_axis_tvalid``
-is held high.
+``s_axis_tready`` comes from a register, so the block accepts through a small
+skid buffer ahead of S0, which changes no count when ``s_axis_tvalid`` is held
+high.
 
 Arbitration
 ~~~~~~~~~~~

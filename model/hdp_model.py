@@ -272,7 +272,13 @@ class Beat:
     data: bytes
 
     def lanes(self):
-        return [lane for lane in range(16) if (self.keep >> lane) & 1]
+        count = 0
+        while count < 16 and (self.keep >> count) & 1:
+            count += 1
+        return list(range(count))
+
+    def keep_is_contiguous(self):
+        return self.keep & (self.keep + 1) == 0
 
 
 def arbitration_rounds(requests):
@@ -424,6 +430,8 @@ class Block:
             for address, data in events.get(beat_index, []):
                 self.reg_write(address, data)
             self.count("BEATS")
+            if not beat.keep_is_contiguous():
+                self.count("PROTOCOL_ERRORS")
             flow = beat.flow
             starts_segment = previous is None or previous.last
             beat.reads_saved = starts_segment and not (previous is not None and previous.flow == flow)
@@ -460,9 +468,10 @@ class Block:
         for lane in lanes:
             phase_at[lane] = state.phase
             source_at[lane] = state.count_source
+            state.count_source = None
             self.step(state, beat.data[lane], lane, beat_index, beat.flow, events)
         if not lanes:
-            return [Pass(beat_index, 0, 0, 0, state.phase, state.count_source)]
+            return [Pass(beat_index, 0, 0, 0, state.phase, None)]
 
         # pass cuts
         last_valid = lanes[-1]
@@ -592,6 +601,7 @@ class Block:
         if phase == CHUNK_SIZE:
             if byte == LF:
                 events.append((lane, "cut", None))
+                state.count_source = (beat_index, lane)
                 if state.chunk_digits == 0 or state.chunk_digits > 12:
                     self.go_opaque(state)
                 elif state.chunk_value == 0:
@@ -600,7 +610,6 @@ class Block:
                 else:
                     state.phase = CHUNK_DATA
                     state.count = state.chunk_value
-                    state.count_source = (beat_index, lane)
                 state.chunk_digits = 0
                 state.chunk_value = 0
                 state.chunk_in_digits = True
@@ -628,7 +637,7 @@ class Block:
         if state.sub in (LINE_START, NAME):
             if byte == LF:
                 if state.sub == LINE_START or all(value == CR for value in state.name):
-                    self.header_end(state, lane, events)
+                    self.header_end(state, lane, beat_index, events)
                 else:
                     self.count("MALFORMED_LINES")
                     self.next_line(state)
@@ -712,7 +721,6 @@ class Block:
             state.cl_overflow |= overflow
             state.cl_duplicate |= duplicate
             state.cl_count = count
-            state.count_source = (beat_index, lane)
             if state.field_enabled:
                 data = count | (overflow << 48) | (duplicate << 49) | (invalid << 50)
                 events.append((lane, "item", {"tid": flow, "tuser": KIND_CL | (line << 2), "tlast": 1,
@@ -728,9 +736,10 @@ class Block:
         elif kind == FIELD_HOST and state.field_enabled:
             events.append((lane, "host_end", (state.field_id, line, flow)))
 
-    def header_end(self, state, lane, events):
+    def header_end(self, state, lane, beat_index, events):
         if state.response or state.cl_seen or state.te_seen:
             events.append((lane, "cut", None))
+            state.count_source = (beat_index, lane)
         if state.te_seen and state.te_chunked:
             state.phase = CHUNK_SIZE
             state.chunk_digits = 0
@@ -817,7 +826,7 @@ class Block:
                 if s1 is not None:
                     item = passes[s1][s1_next]
                     wait = False
-                    if item.start_phase in (BODY, CHUNK_DATA) and item.count_source is not None:
+                    if item.count_source is not None:
                         source = source_pass(item.count_source)
                         key = (source.beat, source.index)
                         if key in emit_time and cycle < emit_time[key] + COUNT_WAIT:
