@@ -1,0 +1,550 @@
+// Front end: input skid buffer, flow state, lane parse, hashes and value extraction up to P5.
+module hdp_front_end #(
+    parameter int SLOTS = 2
+) (
+    input  logic                          clk,
+    input  logic                          rst,               // synchronized core reset, active high
+    input  logic                          scan_en,
+
+    // STREAM INPUT
+    input  logic [127:0]                  s_axis_tdata,
+    input  logic [15:0]                   s_axis_tkeep,
+    input  logic [6:0]                    s_axis_tid,
+    input  logic                          s_axis_tlast,
+    input  logic                          s_axis_tvalid,
+    output logic                          s_axis_tready,
+
+    // FROM THE BACK END
+    input  logic                          dict_init_done,
+    input  logic                          hold,              // P5 keeps its pass for another round
+    input  logic [6:0]                    record_room,       // record FIFO entries free beyond P6 to P11
+    input  logic [7:0]                    value_room,        // value FIFO entries free beyond P6 to P11
+
+    // FLOW CLEAR
+    input  logic                          clear_valid,
+    input  logic [6:0]                    clear_flow,
+
+    // PASS AT P5
+    output logic                          pass_valid,
+    output logic [6:0]                    pass_flow,
+    output logic [127:0]                  pass_bytes,        // beat bytes, lowercased
+    output logic [SLOTS-1:0]              name_valid,        // name ends in name order, packed from index 0
+    output logic [SLOTS-1:0][31:0]        name_hash,
+    output logic [SLOTS-1:0][5:0]         name_length,       // saturates at 63
+    output logic [SLOTS-1:0][6:0]         name_line,
+    output logic [SLOTS-1:0]              name_split,        // crossed a segment end
+    output logic [SLOTS-1:0][255:0]       name_bytes,
+    output logic [SLOTS-1:0][1:0]         name_field,        // 0 none, 1 Content-Length, 2 Transfer-Encoding, 3 Host
+    output logic [SLOTS:0]                item_valid,        // value items in lane order, packed from index 0
+    output logic [SLOTS:0][1:0]           item_kind,
+    output logic [SLOTS:0][15:0]          item_keep,
+    output logic [SLOTS:0]                item_last,
+    output logic [SLOTS:0][6:0]           item_line,
+    output logic [SLOTS:0][50:0]          item_data,
+
+    // COUNTER EVENTS
+    output logic                          count_beat,
+    output logic                          count_pass_stall,
+    output logic                          count_wait_stall,
+    output logic                          count_output_stall,
+    output logic                          count_protocol_error,
+    output logic [1:0]                    count_opaque,
+    output logic [3:0]                    count_malformed,
+
+    // INIT
+    output logic                          flow_init_done
+);
+
+    localparam int RECORD_WORST = (SLOTS + 1) / 2;
+    localparam int VALUE_WORST = SLOTS + 1;
+
+    // INPUT SKID BUFFER
+    logic [1:0][127:0] skid_data;
+    logic [1:0][15:0]  skid_keep;
+    logic [1:0][6:0]   skid_flow;
+    logic [1:0]        skid_last;
+    logic              skid_read;
+    logic              skid_write;
+    logic [1:0]        skid_count;
+    logic              accept;
+    logic              s0_load;
+    logic              take_skid;
+    logic              take_input;
+    logic              skid_push;
+    logic [1:0]        skid_count_next;
+
+    assign accept = s_axis_tvalid && s_axis_tready;
+    assign take_skid = s0_load && skid_count != 2'd0;
+    assign take_input = s0_load && skid_count == 2'd0 && accept;
+    assign skid_push = accept && !take_input;
+    assign skid_count_next = skid_count + 2'(skid_push) - 2'(take_skid);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            skid_read <= 1'b0;
+            skid_write <= 1'b0;
+            skid_count <= '0;
+            s_axis_tready <= 1'b0;
+        end else begin
+            if (skid_push) skid_write <= !skid_write;
+            if (take_skid) skid_read <= !skid_read;
+            skid_count <= skid_count_next;
+            s_axis_tready <= flow_init_done && dict_init_done && skid_count_next != 2'd2;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (skid_push) begin
+            skid_data[skid_write] <= s_axis_tdata;
+            skid_keep[skid_write] <= s_axis_tkeep;
+            skid_flow[skid_write] <= s_axis_tid;
+            skid_last[skid_write] <= s_axis_tlast;
+        end
+    end
+
+    // S0
+    logic         s0_valid;
+    logic [127:0] s0_data;
+    logic [15:0]  s0_keep;
+    logic [6:0]   s0_flow;
+    logic         s0_last;
+    logic         s0_segment;
+    logic         s0_reads;
+    logic         previous_valid;
+    logic [6:0]   previous_flow;
+    logic         previous_last;
+    logic         next_valid;
+    logic [127:0] next_data;
+    logic [15:0]  next_keep;
+    logic [6:0]   next_flow;
+    logic         next_last;
+    logic         next_reads;
+    logic         next_error;
+
+    always_comb begin
+        next_valid = take_skid || take_input;
+        next_data = take_skid ? skid_data[skid_read] : s_axis_tdata;
+        next_keep = take_skid ? skid_keep[skid_read] : s_axis_tkeep;
+        next_flow = take_skid ? skid_flow[skid_read] : s_axis_tid;
+        next_last = take_skid ? skid_last[skid_read] : s_axis_tlast;
+        next_reads = !previous_valid || next_flow != previous_flow;
+        next_error = previous_valid && !previous_last && next_flow != previous_flow;
+    end
+
+    logic s0_gated_clk;
+    hdp_clock_gate u_gate_s0 (
+        .clk         (clk),
+        .enable      (next_valid),
+        .test_enable (scan_en),
+        .gated_clk   (s0_gated_clk)
+    );
+
+    always_ff @(posedge s0_gated_clk) begin
+        s0_data <= next_data;
+        s0_keep <= next_keep;
+        s0_flow <= next_flow;
+        s0_last <= next_last;
+        s0_reads <= next_reads;
+        s0_segment <= next_reads || previous_last;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            s0_valid <= 1'b0;
+            previous_valid <= 1'b0;
+            previous_flow <= '0;
+            previous_last <= 1'b1;
+        end else begin
+            if (s0_load) s0_valid <= next_valid;
+            if (next_valid) begin
+                previous_valid <= 1'b1;
+                previous_flow <= next_flow;
+                previous_last <= next_last;
+            end
+        end
+    end
+
+    // S0 TO S1 CONTROL
+    logic       s1_valid;
+    logic [6:0] s1_flow;
+    logic       s1_last;
+    logic       s1_ready;
+    logic       s1_final;
+    logic       s1_first;
+    logic       s1_wait;
+    logic [3:0] s1_malformed;
+    logic [1:0] s1_opaque;
+    logic       s1_emit;
+    logic       s1_frees;
+    logic       state_wait;
+    logic       room_ok;
+    logic       s0_move;
+    logic [2:0] passes_ahead;
+    logic       clear_mark;
+    logic [hdp_front_pkg::STATE_BITS-1:0] saved_state;
+
+    logic       p2_valid;
+    logic [6:0] p2_flow;
+    logic       p2_beat_last;
+    logic       p3_valid;
+    logic       p4_valid;
+    logic       p5_valid;
+    logic       p6_valid;
+    logic [6:0] p6_flow;
+
+    assign s1_emit = s1_ready && !hold;
+    assign s1_frees = !s1_valid || (s1_emit && s1_final);
+    assign passes_ahead = 3'(s1_valid) + 3'(p2_valid) + 3'(p3_valid) + 3'(p4_valid) + 3'(p5_valid);
+    assign room_ok = (8'(record_room) >= 8'(RECORD_WORST) * (8'(passes_ahead) + 8'd1))
+                  && (8'(value_room) >= 8'(VALUE_WORST) * (8'(passes_ahead) + 8'd1));
+    assign s0_move = s0_valid && s1_frees && !hold && !state_wait && room_ok;
+    assign s0_load = !s0_valid || s0_move;
+
+    // S1 AND P2
+    logic                   p3_beat_last;
+    logic [6:0]             p3_flow;
+    logic                   p3_pass_last;
+    logic                   p3_restore;
+    logic [31:0]            p3_restore_hash;
+    logic [47:0]            p3_restore_count;
+    logic [29:0]            p3_end_control;
+    logic                   p3_end_digits;
+    logic [79:0]            p3_end_buffer;
+    logic [127:0]           p3_bytes;
+    logic                   p3_carry_name;
+    logic                   p3_open_name;
+    logic [1:0]             p3_open_span;
+    logic [SLOTS:0][127:0]  p3_window;
+    logic [SLOTS:0][4:0]    p3_window_length;
+    logic [SLOTS-1:0]       p3_name_valid;
+    logic [SLOTS-1:0][255:0] p3_name_bytes;
+    logic [SLOTS-1:0][5:0]  p3_name_length;
+    logic [SLOTS-1:0][6:0]  p3_name_line;
+    logic [SLOTS-1:0][1:0]  p3_name_field;
+    logic [SLOTS-1:0]       p3_name_crossed;
+    logic [SLOTS:0]         p3_value_valid;
+    logic [SLOTS:0][1:0]    p3_value_kind;
+    logic [SLOTS:0][15:0]   p3_value_keep;
+    logic [SLOTS:0]         p3_value_last;
+    logic [SLOTS:0][6:0]    p3_value_line;
+    logic [SLOTS:0]         p3_value_chunked;
+    logic [SLOTS:0][2:0]    p3_value_flags;
+    logic                   p3_give_count;
+    logic                   p3_give_hex;
+    logic [79:0]            p3_give_buffer;
+    logic                   p3_body;
+    logic [4:0]             p3_body_lanes;
+    logic [47:0]            p5_count_value;
+
+    hdp_lane_align #(
+        .SLOTS (SLOTS)
+    ) u_align (
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .hold             (hold),
+        .load             (s0_move),
+        .load_data        (s0_data),
+        .load_keep        (s0_keep),
+        .load_flow        (s0_flow),
+        .load_last        (s0_last),
+        .load_segment     (s0_segment),
+        .load_restore     (s0_segment && (s0_reads || clear_mark)),
+        .load_state       (clear_mark ? '0 : saved_state),
+        .p5_count         (p5_count_value),
+        .s1_valid         (s1_valid),
+        .s1_flow          (s1_flow),
+        .s1_last          (s1_last),
+        .s1_ready         (s1_ready),
+        .s1_final         (s1_final),
+        .s1_first         (s1_first),
+        .s1_wait          (s1_wait),
+        .s1_malformed     (s1_malformed),
+        .s1_opaque        (s1_opaque),
+        .p2_valid         (p2_valid),
+        .p2_flow          (p2_flow),
+        .p2_beat_last     (p2_beat_last),
+        .p3_valid         (p3_valid),
+        .p3_flow          (p3_flow),
+        .p3_beat_last     (p3_beat_last),
+        .p3_pass_last     (p3_pass_last),
+        .p3_restore       (p3_restore),
+        .p3_restore_hash  (p3_restore_hash),
+        .p3_restore_count (p3_restore_count),
+        .p3_end_control   (p3_end_control),
+        .p3_end_digits    (p3_end_digits),
+        .p3_end_buffer    (p3_end_buffer),
+        .p3_bytes         (p3_bytes),
+        .p3_carry_name    (p3_carry_name),
+        .p3_open_name     (p3_open_name),
+        .p3_open_span     (p3_open_span),
+        .p3_window        (p3_window),
+        .p3_window_length (p3_window_length),
+        .p3_name_valid    (p3_name_valid),
+        .p3_name_bytes    (p3_name_bytes),
+        .p3_name_length   (p3_name_length),
+        .p3_name_line     (p3_name_line),
+        .p3_name_field    (p3_name_field),
+        .p3_name_crossed  (p3_name_crossed),
+        .p3_value_valid   (p3_value_valid),
+        .p3_value_kind    (p3_value_kind),
+        .p3_value_keep    (p3_value_keep),
+        .p3_value_last    (p3_value_last),
+        .p3_value_line    (p3_value_line),
+        .p3_value_chunked (p3_value_chunked),
+        .p3_value_flags   (p3_value_flags),
+        .p3_give_count    (p3_give_count),
+        .p3_give_hex      (p3_give_hex),
+        .p3_give_buffer   (p3_give_buffer),
+        .p3_body          (p3_body),
+        .p3_body_lanes    (p3_body_lanes)
+    );
+
+    // P3 AND P4 UNITS
+    logic [SLOTS-1:0][31:0] p4_name_hash;
+    logic [31:0]            p4_end_hash;
+    logic [47:0]            p4_count;
+    logic [SLOTS:0]         p4_item_valid;
+    logic [SLOTS:0][1:0]    p4_item_kind;
+    logic [SLOTS:0][15:0]   p4_item_keep;
+    logic [SLOTS:0]         p4_item_last;
+    logic [SLOTS:0][6:0]    p4_item_line;
+    logic [SLOTS:0][50:0]   p4_item_data;
+
+    hdp_name_hash #(
+        .SLOTS (SLOTS)
+    ) u_hash (
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .hold             (hold),
+        .p3_valid         (p3_valid),
+        .p3_restore       (p3_restore),
+        .p3_restore_hash  (p3_restore_hash),
+        .p3_carry_name    (p3_carry_name),
+        .p3_open_name     (p3_open_name),
+        .p3_open_span     (p3_open_span),
+        .p3_window        (p3_window),
+        .p3_window_length (p3_window_length),
+        .p4_name_hash     (p4_name_hash),
+        .p4_end_hash      (p4_end_hash)
+    );
+
+    hdp_value_ext #(
+        .SLOTS (SLOTS)
+    ) u_value (
+        .clk              (clk),
+        .scan_en          (scan_en),
+        .hold             (hold),
+        .p3_valid         (p3_valid),
+        .p3_give_hex      (p3_give_hex),
+        .p3_give_buffer   (p3_give_buffer),
+        .p3_value_valid   (p3_value_valid),
+        .p3_value_kind    (p3_value_kind),
+        .p3_value_keep    (p3_value_keep),
+        .p3_value_last    (p3_value_last),
+        .p3_value_line    (p3_value_line),
+        .p3_value_chunked (p3_value_chunked),
+        .p3_value_flags   (p3_value_flags),
+        .p4_count         (p4_count),
+        .p4_item_valid    (p4_item_valid),
+        .p4_item_kind     (p4_item_kind),
+        .p4_item_keep     (p4_item_keep),
+        .p4_item_last     (p4_item_last),
+        .p4_item_line     (p4_item_line),
+        .p4_item_data     (p4_item_data)
+    );
+
+    // P4 REGISTERS
+    logic [6:0]              p4_flow;
+    logic                    p4_beat_last;
+    logic                    p4_pass_last;
+    logic                    p4_restore;
+    logic [47:0]             p4_restore_count;
+    logic [29:0]             p4_end_control;
+    logic                    p4_end_digits;
+    logic [79:0]             p4_end_buffer;
+    logic [127:0]            p4_bytes;
+    logic [SLOTS-1:0]        p4_name_valid;
+    logic [SLOTS-1:0][255:0] p4_name_bytes;
+    logic [SLOTS-1:0][5:0]   p4_name_length;
+    logic [SLOTS-1:0][6:0]   p4_name_line;
+    logic [SLOTS-1:0][1:0]   p4_name_field;
+    logic [SLOTS-1:0]        p4_name_crossed;
+    logic                    p4_give_count;
+    logic                    p4_body;
+    logic [4:0]              p4_body_lanes;
+
+    logic p4_gated_clk;
+    hdp_clock_gate u_gate_p4 (
+        .clk         (clk),
+        .enable      (p3_valid && !hold),
+        .test_enable (scan_en),
+        .gated_clk   (p4_gated_clk)
+    );
+
+    always_ff @(posedge p4_gated_clk) begin
+        p4_flow <= p3_flow;
+        p4_beat_last <= p3_beat_last;
+        p4_pass_last <= p3_pass_last;
+        p4_restore <= p3_restore;
+        p4_restore_count <= p3_restore_count;
+        p4_end_control <= p3_end_control;
+        p4_end_digits <= p3_end_digits;
+        p4_end_buffer <= p3_end_buffer;
+        p4_bytes <= p3_bytes;
+        p4_name_valid <= p3_name_valid;
+        p4_name_bytes <= p3_name_bytes;
+        p4_name_length <= p3_name_length;
+        p4_name_line <= p3_name_line;
+        p4_name_field <= p3_name_field;
+        p4_name_crossed <= p3_name_crossed;
+        p4_give_count <= p3_give_count;
+        p4_body <= p3_body;
+        p4_body_lanes <= p3_body_lanes;
+    end
+
+    // P4 COUNT
+    logic [47:0] count_live;
+    logic [47:0] count_base;
+    logic [47:0] count_after;
+
+    always_comb begin
+        count_base = p4_restore ? p4_restore_count : count_live;
+        if (p4_give_count) begin
+            count_after = p4_count;
+        end else if (p4_body) begin
+            count_after = count_base - 48'(p4_body_lanes);
+        end else begin
+            count_after = count_base;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            p4_valid <= 1'b0;
+            count_live <= '0;
+        end else if (!hold) begin
+            p4_valid <= p3_valid;
+            if (p4_valid) count_live <= count_after;
+        end
+    end
+
+    // P5 PASS REGISTER
+    logic                    p5_beat_last;
+    logic                    p5_pass_last;
+    logic [29:0]             p5_end_control;
+    logic                    p5_end_digits;
+    logic [79:0]             p5_end_buffer;
+    logic [31:0]             p5_end_hash;
+    logic [47:0]             p5_count_after;
+
+    logic p5_gated_clk;
+    hdp_clock_gate u_gate_p5 (
+        .clk         (clk),
+        .enable      (p4_valid && !hold),
+        .test_enable (scan_en),
+        .gated_clk   (p5_gated_clk)
+    );
+
+    always_ff @(posedge p5_gated_clk) begin
+        pass_flow <= p4_flow;
+        pass_bytes <= p4_bytes;
+        name_valid <= p4_name_valid;
+        name_hash <= p4_name_hash;
+        name_length <= p4_name_length;
+        name_line <= p4_name_line;
+        name_split <= p4_name_crossed;
+        name_bytes <= p4_name_bytes;
+        name_field <= p4_name_field;
+        item_valid <= p4_item_valid;
+        item_kind <= p4_item_kind;
+        item_keep <= p4_item_keep;
+        item_last <= p4_item_last;
+        item_line <= p4_item_line;
+        item_data <= p4_item_data;
+        p5_beat_last <= p4_beat_last;
+        p5_pass_last <= p4_pass_last;
+        p5_end_control <= p4_end_control;
+        p5_end_digits <= p4_end_digits;
+        p5_end_buffer <= p4_end_buffer;
+        p5_end_hash <= p4_end_hash;
+        p5_count_after <= count_after;
+        p5_count_value <= p4_count;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            p5_valid <= 1'b0;
+            p6_valid <= 1'b0;
+            p6_flow <= '0;
+        end else begin
+            if (!hold) p5_valid <= p4_valid;
+            p6_valid <= !hold && p5_valid && p5_beat_last;
+            p6_flow <= pass_flow;
+        end
+    end
+
+    assign pass_valid = p5_valid;
+
+    // FLOW STATE
+    logic                  save;
+    logic [hdp_front_pkg::STATE_BITS-1:0] save_state;
+    logic [6:0]            read_flow_next;
+    logic [5:0]            holder_valid;
+    logic [5:0][6:0]       holder_flow;
+
+    assign save = p5_valid && p5_pass_last && p5_beat_last && !hold;
+    assign save_state[29:0] = p5_end_control;
+    assign save_state[61:30] = p5_end_digits ? p5_end_buffer[31:0] : p5_end_hash;
+    assign save_state[63:62] = 2'b0;
+    assign save_state[111:64] = p5_end_digits ? p5_end_buffer[79:32] : p5_count_after;
+    assign read_flow_next = next_valid ? next_flow : s0_flow;
+
+    assign holder_valid = {s1_valid && s1_last, p2_valid && p2_beat_last, p3_valid && p3_beat_last,
+                           p4_valid && p4_beat_last, p5_valid && p5_beat_last, p6_valid};
+    assign holder_flow = {s1_flow, p2_flow, p3_flow, p4_flow, pass_flow, p6_flow};
+
+    hdp_flow_state u_state (
+        .clk            (clk),
+        .rst            (rst),
+        .scan_en        (scan_en),
+        .read_flow_next (read_flow_next),
+        .s0_flow        (s0_flow),
+        .s0_reads       (s0_valid && s0_reads),
+        .consume        (s0_move && s0_segment),
+        .saved_state    (saved_state),
+        .clear_mark     (clear_mark),
+        .write_enable   (save),
+        .write_flow     (pass_flow),
+        .write_state    (save_state),
+        .clear_valid    (clear_valid),
+        .clear_flow     (clear_flow),
+        .holder_valid   (holder_valid),
+        .holder_flow    (holder_flow),
+        .state_wait     (state_wait),
+        .flow_init_done (flow_init_done)
+    );
+
+    // COUNTER EVENTS
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            count_beat <= 1'b0;
+            count_pass_stall <= 1'b0;
+            count_wait_stall <= 1'b0;
+            count_output_stall <= 1'b0;
+            count_protocol_error <= 1'b0;
+            count_opaque <= '0;
+            count_malformed <= '0;
+        end else begin
+            count_beat <= accept;
+            count_pass_stall <= s1_emit && !s1_first;
+            count_wait_stall <= !hold && ((s1_valid && s1_wait) || (s0_valid && s1_frees && state_wait));
+            count_output_stall <= !hold && s0_valid && s1_frees && !state_wait && !room_ok;
+            count_protocol_error <= next_valid && next_error;
+            count_opaque <= s1_emit ? s1_opaque : 2'd0;
+            count_malformed <= s1_emit ? s1_malformed : 4'd0;
+        end
+    end
+
+endmodule
