@@ -1,0 +1,134 @@
+TOP := gallery_hdp
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW := build/flow
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+include tools/tools.mk
+
+export PLATFORM_DIR
+export FLOW_OUT := $(FLOW)
+export SDC_FUNC := constraints/func.sdc
+export NETLIST := $(FLOW)/1_synth.v
+
+FLOW_SCRIPTS := flow/common.tcl flow/config.tcl
+
+.PHONY: all synth floorplan place cts route final flow picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test bench model clean-flow
+
+all: flow
+
+# SYNTHESIS
+synth: $(FLOW)/1_synth.v
+
+$(FLOW)/1_synth.v: $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in design.json"; exit 1; }
+	$(call run_synthesis,$(FLOW)/synth,constraints/func.sdc,$(RTL_FILES))
+	cp $(FLOW)/synth/synth.v $@
+
+# LAYOUT STAGES
+$(FLOW)/1_setup.odb: $(FLOW)/1_synth.v flow/setup.tcl $(FLOW_SCRIPTS) constraints/func.sdc
+	$(call run_layout,flow/setup.tcl,$(FLOW)/logs/1_setup.log)
+
+$(FLOW)/2_1_floorplan.odb: $(FLOW)/1_setup.odb flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/floorplan.tcl,$(FLOW)/logs/2_1_floorplan.log)
+	@grep -E '^(cell area|macro |soft blockage)' $(FLOW)/logs/2_1_floorplan.log
+
+$(FLOW)/2_2_scan.odb: $(FLOW)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/scan_swap.tcl,$(FLOW)/logs/2_2_scan.log)
+
+$(FLOW)/3_1_global.odb: $(FLOW)/2_2_scan.odb flow/global_place.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/global_place.tcl,$(FLOW)/logs/3_1_global.log)
+
+$(FLOW)/3_2_stitch.odb: $(FLOW)/3_1_global.odb flow/scan_stitch.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/scan_stitch.tcl,$(FLOW)/logs/3_2_stitch.log)
+
+$(FLOW)/3_3_repair.odb: $(FLOW)/3_2_stitch.odb flow/repair.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/repair.tcl,$(FLOW)/logs/3_3_repair.log)
+
+$(FLOW)/3_place.odb: $(FLOW)/3_3_repair.odb flow/detail_place.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/detail_place.tcl,$(FLOW)/logs/3_place.log)
+	@grep -E 'setup wns' $(FLOW)/logs/3_place.log
+
+$(FLOW)/3_2_stitch.v: export NETLIST_STAGE := 3_2_stitch
+$(FLOW)/3_2_stitch.v: $(FLOW)/3_2_stitch.odb flow/netlist.tcl
+	$(call run_layout,flow/netlist.tcl,$(FLOW)/logs/3_2_stitch_netlist.log)
+
+$(FLOW)/3_place.v: export NETLIST_STAGE := 3_place
+$(FLOW)/3_place.v: $(FLOW)/3_place.odb flow/netlist.tcl
+	$(call run_layout,flow/netlist.tcl,$(FLOW)/logs/3_place_netlist.log)
+
+$(FLOW)/4_cts.odb: $(FLOW)/3_place.odb flow/cts.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/cts.tcl,$(FLOW)/logs/4_cts.log)
+	@grep -E 'setup wns' $(FLOW)/logs/4_cts.log
+
+$(FLOW)/5_1_global_route.odb: $(FLOW)/4_cts.odb flow/global_route.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/global_route.tcl,$(FLOW)/logs/5_1_global_route.log)
+	@grep -E 'setup wns' $(FLOW)/logs/5_1_global_route.log
+
+$(FLOW)/5_2_route.odb: $(FLOW)/5_1_global_route.odb flow/detail_route.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/detail_route.tcl,$(FLOW)/logs/5_2_route.log)
+
+$(FLOW)/6_final.odb: $(FLOW)/5_2_route.odb flow/final.tcl $(FLOW_SCRIPTS)
+	$(call run_layout,flow/final.tcl,$(FLOW)/logs/6_final.log)
+	@grep -E 'setup wns' $(FLOW)/logs/6_final.log
+
+$(FLOW)/6_final.v: export NETLIST_STAGE := 6_final
+$(FLOW)/6_final.v: $(FLOW)/6_final.odb flow/netlist.tcl
+	$(call run_layout,flow/netlist.tcl,$(FLOW)/logs/6_final_netlist.log)
+
+floorplan: $(FLOW)/2_1_floorplan.odb
+place: $(FLOW)/3_place.odb $(FLOW)/3_place.v
+cts: $(FLOW)/4_cts.odb
+route: $(FLOW)/5_2_route.odb
+final: $(FLOW)/6_final.odb $(FLOW)/6_final.v
+flow: place
+
+# PICTURE
+picture: doc/images/placed.png
+
+doc/images/placed.png: $(FLOW)/3_place.odb flow/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/3_place.def PICTURE_PNG=$@ \
+		openroad -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1 || { tail -20 $(FLOW)/logs/picture.log; exit 1; }
+
+# CHECKS
+early: $(FLOW)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.def
+
+# The netlist of the stitched global placement by default; EQUIVALENCE_STAGE=3_place proves the repaired one.
+EQUIVALENCE_STAGE ?= 3_2_stitch
+equivalence: $(FLOW)/$(EQUIVALENCE_STAGE).v
+	$(call run_equivalence,$(realpath build)/flow/equivalence_$(EQUIVALENCE_STAGE),$(FLOW)/$(EQUIVALENCE_STAGE)_functional.v,$(FLOW)/synth/stages,$(RTL_FILES))
+
+check-floorplan: $(FLOW)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW)/3_place.def --settings flow/config.tcl \
+		--chains $(FLOW)/reports/scan_chains.txt --floorplan-report $(FLOW)/reports/floorplan.txt
+
+# The bad case must be refused with exit 1 and name the pin on the wrong edge.
+check-floorplan-fails:
+	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --settings flow/config.tcl \
+		--chains tests/cases/floorplan_bad/scan_chains.txt > $(FLOW)/check_floorplan_bad.log; status=$$?; \
+	cat $(FLOW)/check_floorplan_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'MISS pin s_axis_tvalid is on the north edge' $(FLOW)/check_floorplan_bad.log; then \
+		echo "the floorplan check refused the bad case"; \
+	else echo "the floorplan check did not refuse the bad case as expected (exit $$status)"; exit 1; fi
+
+# Each stop of the flow must be seen to act on a bad input.
+flow-checks:
+	$(call run_layout,tests/flow_checks.tcl,$(FLOW)/logs/flow_checks.log)
+	@grep -E '^(PASS|FAIL)|every flow check' $(FLOW)/logs/flow_checks.log
+
+ci-flow: flow-checks place check-floorplan check-floorplan-fails early equivalence
+
+# VERIFICATION
+test:
+	@echo "test: not written yet"; exit 1
+
+bench:
+	@echo "bench: not written yet"; exit 1
+
+model:
+	@echo "model: not written yet"; exit 1
+
+clean-flow:
+	rm -rf $(FLOW)

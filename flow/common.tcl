@@ -1,0 +1,234 @@
+source [file join [file dirname [info script]] config.tcl]
+set out $::env(FLOW_OUT)
+set_thread_count $threads
+
+# With corners, the slow and fast Liberty are read into corners of those names.
+proc read_libraries {{corners {}}} {
+  global platform flavours macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+  set lib $platform/lib/NLDM
+  if {[llength $corners]} {
+    define_corners {*}$corners
+  }
+  foreach corner [expr {[llength $corners] ? $corners : {slow}}] {
+    set with [expr {[llength $corners] ? [list -corner $corner] : {}}]
+    set kind [dict get {slow SS fast FF} $corner]
+    foreach vt $flavours {
+      set flavour [dict get {L LVT SL SLVT} $vt]
+      read_liberty {*}$with $lib/asap7sc7p5t_SEQ_${flavour}_${kind}_nldm_220123.lib
+      foreach group {AO OA SIMPLE} {
+        read_liberty {*}$with $lib/asap7sc7p5t_${group}_${flavour}_${kind}_nldm_211120.lib.gz
+      }
+      read_liberty {*}$with $lib/asap7sc7p5t_INVBUF_${flavour}_${kind}_nldm_220122.lib.gz
+    }
+    # The SRAM views are typical only and serve both corners.
+    foreach macro $macro_masters {
+      read_liberty {*}$with $lib/$macro.lib
+    }
+  }
+}
+
+# Every query in the constraints must find something: a name that matches nothing stops the flow.
+proc read_constraints {sdc} {
+  set ::sdc_level -1
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    if {[info commands ::any_$query] eq ""} {
+      rename ::$query ::any_$query
+      proc ::$query {args} [string map [list QUERY $query] {
+        set found [::any_QUERY {*}$args]
+        if {[info level] == $::sdc_level + 1 && ![llength $found] && "-quiet" ni $args} {
+          error "QUERY $args matches nothing"
+        }
+        return $found
+      }]
+    }
+  }
+  set ::sdc_level [info level]
+  source $sdc
+  set ::sdc_level -1
+}
+
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+}
+
+proc load_stage {name {corners {}}} {
+  global out
+  read_libraries $corners
+  read_db $out/$name.odb
+  read_constraints $::env(SDC_FUNC)
+  set_wire_values
+}
+
+proc save_stage {name} {
+  global out
+  write_db $out/$name.odb
+  write_def $out/$name.def
+  puts "saved $out/$name.odb"
+}
+
+proc require_constrained {} {
+  with_output_to_variable text { check_setup -unconstrained_endpoints -no_clock -generated_clocks }
+  if {[string trim $text] ne ""} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
+    error "timing constraints leave gaps: [string trim $text]"
+  }
+}
+
+proc require_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 20} { puts "unconnected supply [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$open} { error "$open supply pins are unconnected" }
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+  }
+  return $found
+}
+
+proc all_macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Every macro is placed inside the core, in R0 or MY, and overlaps no other macro.
+proc check_macro_placement {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set macros [all_macros]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro [$inst getName] is not fixed in place"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro [$inst getName] lies outside the core"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      error "macro [$inst getName] has orientation [$inst getOrient]"
+    }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set them [$other getBBox]
+      if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+        error "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+  }
+}
+
+proc microns {dbu} {
+  expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc write_timing_reports {stage} {
+  global out
+  file mkdir $out/reports
+  set file $out/reports/${stage}_timing.rpt
+  report_worst_slack -max > $file
+  report_tns >> $file
+  report_worst_slack -min >> $file
+
+  # The 20 worst setup paths over all groups, one per endpoint
+  set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+  set ranked [lsort -real -index 1 [lmap end $ends { list $end [$end slack] }]]
+  foreach item [lrange $ranked 0 19] {
+    report_checks -path_delay max -to [[lindex $item 0] pin] -fields {slew capacitance fanout} -digits 1 >> $file
+  }
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end >> $file
+
+  # Failing endpoints by register
+  set units [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set name [get_full_name [$end pin]]
+    set unit [regsub -all {\[\d+\]} [regsub {\$.*|/[^/]*$} $name ""] ""]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $units $unit]} { dict set units $unit [list 0 $slack] }
+    lassign [dict get $units $unit] count worst
+    dict set units $unit [list [incr count] [expr {min($worst, $slack)}]]
+  }
+  set table [open $file a]
+  puts $table "\nFailing setup endpoints by register, worst 60\n"
+  puts $table [format "%-48s %8s %12s" register endpoints "worst (ps)"]
+  foreach item [lrange [lsort -real -index 2 [lmap {unit figures} $units { list $unit {*}$figures }]] 0 59] {
+    puts $table [format "%-48s %8d %12.1f" {*}$item]
+  }
+  close $table
+
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "%s setup wns %.1f ps tns %.1f ps" $stage $wns $tns]
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  expr {100.0 * $slvt / max($cells, 1)}
+}
+
+proc write_cell_summary {stage} {
+  global out
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+      continue
+    }
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set file [open $out/reports/${stage}_summary.txt w]
+  puts $file "cells $cells"
+  puts $file [format "cell_area_um2 %.1f" $area]
+  puts $file [format "macro_area_um2 %.1f" $macro_area]
+  puts $file [format "core_um %.3f %.3f" [microns [$core dx]] [microns [$core dy]]]
+  puts $file [format "utilization_pct %.1f" [expr {100 * ($area + $macro_area) / $core_area}]]
+  puts $file [format "slvt_pct %.1f" [expr {100.0 * $slvt / max($cells, 1)}]]
+  close $file
+  puts [format "%s: %d cells, %.1f um2 of cells, utilization %.1f%%, SLVT %.1f%%" $stage $cells $area \
+    [expr {100 * ($area + $macro_area) / $core_area}] [expr {100.0 * $slvt / max($cells, 1)}]]
+}

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 5_2_route $corners
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# FILL
+filler_placement [lmap size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { expr {"${size}_ASAP7_75t_L"} }]
+global_connect
+require_supplies
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage 6_final
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_timing_reports 6_final
+write_cell_summary 6_final
