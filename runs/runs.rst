@@ -1,0 +1,47 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup figures at SS in
+``func`` with scan flip-flops, clock gates, 5% OCV and 27 ps uncertainty; hold
+is at the same stage and corner. Figures that rest on the typical-only SRAM
+views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `001 <001_first_synthesis.rst>`_
+     - 46cb00a
+     - synthesis
+     - -2132 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27,732 cells and macros
+   * - `002 <002_first_placement.rst>`_
+     - 865db1a
+     - placement
+     - -2048
+     - -2,700,762
+     - +21.5
+     - not routed
+     - not routed
+     - 20,110 cells, 11,517 macros
+   * - `003 <003_s1_parse_structure.rst>`_
+     - not committed
+     - synthesis of the S1 parse alone
+     - -189
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,392 cells in the test wrapper
