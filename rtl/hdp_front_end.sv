@@ -120,11 +120,20 @@ module hdp_front_end #(
     logic         next_last;
     logic         next_reads;
     logic         next_error;
+    logic [15:0]  next_lanes;
+    logic         next_gap;
 
     always_comb begin
+        logic run;
         next_valid = take_skid || take_input;
         next_data = take_skid ? skid_data[skid_read] : s_axis_tdata;
         next_keep = take_skid ? skid_keep[skid_read] : s_axis_tkeep;
+        run = 1'b1;
+        for (int lane = 0; lane < 16; lane++) begin
+            run = run && next_keep[lane];
+            next_lanes[lane] = run;
+        end
+        next_gap = next_keep != next_lanes;
         next_flow = take_skid ? skid_flow[skid_read] : s_axis_tid;
         next_last = take_skid ? skid_last[skid_read] : s_axis_tlast;
         next_reads = !previous_valid || next_flow != previous_flow;
@@ -141,7 +150,7 @@ module hdp_front_end #(
 
     always_ff @(posedge s0_gated_clk) begin
         s0_data <= next_data;
-        s0_keep <= next_keep;
+        s0_keep <= next_lanes;
         s0_flow <= next_flow;
         s0_last <= next_last;
         s0_reads <= next_reads;
@@ -527,6 +536,21 @@ module hdp_front_end #(
     );
 
     // COUNTER EVENTS
+    // A beat can carry both protocol errors. The second one waits in a backlog (saturating at 255)
+    // and is counted in the next cycle that has no error of its own.
+    logic [7:0] protocol_backlog;
+    logic [8:0] protocol_total;
+
+    assign protocol_total = 9'(protocol_backlog) + 9'(next_valid && next_error) + 9'(next_valid && next_gap);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            protocol_backlog <= '0;
+        end else if (protocol_total != '0) begin
+            protocol_backlog <= (protocol_total > 9'd256) ? 8'd255 : 8'(protocol_total - 9'd1);
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             count_beat <= 1'b0;
@@ -541,7 +565,7 @@ module hdp_front_end #(
             count_pass_stall <= s1_emit && !s1_first;
             count_wait_stall <= !hold && ((s1_valid && s1_wait) || (s0_valid && s1_frees && state_wait));
             count_output_stall <= !hold && s0_valid && s1_frees && !state_wait && !room_ok;
-            count_protocol_error <= next_valid && next_error;
+            count_protocol_error <= protocol_total != '0;
             count_opaque <= s1_emit ? s1_opaque : 2'd0;
             count_malformed <= s1_emit ? s1_malformed : 4'd0;
         end

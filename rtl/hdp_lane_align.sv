@@ -29,7 +29,7 @@ module hdp_lane_align
     output logic                          s1_ready,          // a pass can leave S1 unless held
     output logic                          s1_final,          // that pass is the beat's last
     output logic                          s1_first,
-    output logic                          s1_wait,           // count wait
+    output logic                          s1_wait,           // framing wait
     output logic [3:0]                    s1_malformed,
     output logic [1:0]                    s1_opaque,
 
@@ -103,7 +103,7 @@ module hdp_lane_align
     logic [47:0]  remaining;
     logic         remaining_known;
     logic [6:0]   used;
-    logic [2:0]   source_age;
+    logic [2:0]   framing_age;       // cycles since a pass ended on a framing point
     logic [2:0]   source_stage;
 
     // CHARACTER TESTS
@@ -539,13 +539,16 @@ module hdp_lane_align
 
     // S1 CONTROL
     logic emit;
-    logic count_wait;
+    logic framing_wait;
+    logic framing_end;
 
-    assign count_wait = s1_valid && (state.phase == PH_BODY || state.phase == PH_CDATA) && source_age < 3'd4;
-    assign s1_ready = s1_valid && !count_wait;
+    // Only a pass with lanes waits, and an empty beat leaves the age alone
+    assign framing_wait = s1_valid && beat_keep[0] && framing_age < 3'd4;
+    assign framing_end = cut_event[cut_found ? cut_lane : last_valid];
+    assign s1_ready = s1_valid && !framing_wait;
     assign s1_final = !cut_found;
     assign s1_first = first_pass;
-    assign s1_wait = count_wait;
+    assign s1_wait = framing_wait;
     assign s1_flow = beat_flow;
     assign s1_last = beat_last;
     assign s1_malformed = malformed_count;
@@ -640,7 +643,7 @@ module hdp_lane_align
             remaining <= '0;
             remaining_known <= 1'b1;
             used <= '0;
-            source_age <= 3'd4;
+            framing_age <= 3'd4;
             source_stage <= 3'd7;
         end else begin
             if (load && load_restore && !hold) begin
@@ -653,11 +656,11 @@ module hdp_lane_align
                 used <= used_next;
             end
             if (load && load_restore && !hold) begin
-                source_age <= 3'd4;
-            end else if (emit && pass_give) begin
-                source_age <= 3'd1;
-            end else if (source_age != 3'd4) begin
-                source_age <= source_age + 3'd1;
+                framing_age <= 3'd4;
+            end else if (emit && framing_end) begin
+                framing_age <= 3'd1;
+            end else if (framing_age != 3'd4) begin
+                framing_age <= framing_age + 3'd1;
             end
             if (emit && pass_give) begin
                 source_stage <= 3'd2;
