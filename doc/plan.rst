@@ -388,6 +388,45 @@ and chain 15 on ``reg_clk``, from ``scan_in[i]`` to ``scan_out[i]``. In the RTL
 ``scan_out`` is tied low and the chains are stitched after placement. The first
 stage of each synchronizer ends no chain.
 
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with its long edges north and south. The core
+is sized from the first synthesis at a starting utilization of 53%: 18,544 um2
+of cells and 11,517 um2 of macros give a core of 291.6 x 194.4 um (run 001).
+The core sits 2.16 um inside the die, and every macro place is a multiple of
+2.16 um from the core's corner, a common multiple of the row height and the M4
+and M5 pitches, so that macro pins land on tracks.
+
+Data flows west to east.
+
+* The flow-state macro stands in the north-west corner, its pins toward the
+  aligner.
+* The eight dictionary banks stand in two rows of four, flush with the south
+  and north core edges, starting 14% of the core width from the west edge. The
+  lookup band between the rows is 110 um high, so every bank's pins lie within
+  about 60 um of the arbiter and the tag compare.
+* The four name-store macros are 84 um tall, so they stand in one row flush
+  with the north edge, east of the northern banks, with the confirm logic below
+  them.
+* Macros stand in mirrored pairs (MY then R0), so that the pins of a pair face
+  the 10.8 um channel between them, and neighbouring pairs stand back to back.
+  Every macro has a 2.16 um halo, and each channel mouth a soft placement
+  blockage.
+* Stream inputs are on the west edge below the flow-state macro, both outputs
+  on the east edge, and register and scan ports on the south edge east of the
+  banks. ``core_clk`` enters at the south-west corner.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 follow the rails. M5 (vertical) and M6 (horizontal) straps at a
+5.4 um pitch cross cells and macros, whose M4 rails join the M5 straps. Sparse
+M7 straps carry the vias to an M8 and M9 mesh at a 21.6 um pitch, whose M9
+straps are the block's supply pins. Signal and clock routing stays on M1 to M7.
+For IR drop, sign-off feeds each rail at M9 points on a regular pitch that
+stands for the parent's bumps (not set yet), never over every strap.
+
 Clocking
 --------
 
