@@ -214,8 +214,9 @@ Conflicts (``CONFLICT_STALLS``)
    P5 serves a pass's requests in rounds, one round a cycle. Each round after
    the first costs one cycle, in which S0 to P4 hold.
 Output room (``OUTPUT_STALLS``)
-   A beat moves from S0 into S1 only when both output FIFOs have room for the
-   worst case of every pass in S1 to P11 and of the new beat's first pass.
+   S1 emits a pass only when both output FIFOs have room for the worst case of
+   every pass in P2 to P11 and of the pass itself, counting the entries held at
+   the start of the cycle.
 
 Cycle model
 ~~~~~~~~~~~
@@ -228,14 +229,13 @@ The stall counters and the model follow this cycle model. In each cycle:
 #. Otherwise every pass moves one stage on (P5 to P6 and so on), and S1
    emits its next pass into P2, or a bubble.
 #. S1 holding a beat with passes left emits the next one, unless the framing
-   wait applies to it. A waiting cycle
-   emits a bubble and counts in ``WAIT_STALLS``. Each pass after a beat's
-   first counts once in ``PASS_STALLS``.
+   wait applies to it (counted in ``WAIT_STALLS``) or the output room lacks
+   (counted in ``OUTPUT_STALLS``). Such a cycle emits a bubble. Each pass
+   after a beat's first counts once in ``PASS_STALLS``.
 #. When S1 emitted its beat's last pass in this cycle, or holds nothing, the
-   beat in S0 moves into S1 at the next edge if the flow-state wait and the
-   output room allow. Otherwise the cycle counts in ``WAIT_STALLS`` (flow-state
-   wait first) or ``OUTPUT_STALLS``. A cycle in which S0 is empty counts
-   nowhere.
+   beat in S0 moves into S1 at the next edge if the flow-state wait allows.
+   Otherwise the cycle counts in ``WAIT_STALLS``. A cycle in which S0 is empty
+   counts nowhere.
 
 The input takes a new beat into S0 whenever S0 is empty or its beat moves on.
 ``s_axis_tready`` comes from a register, so the block accepts through a small
@@ -317,10 +317,10 @@ Output FIFOs
 ~~~~~~~~~~~~
 
 The record FIFO holds 32 transfers and the value FIFO 16 x (``SLOTS`` + 1). A pass needs at most
-``ceil(SLOTS / 2)`` record transfers and ``SLOTS`` + 1 value transfers, and the
-input admits a beat only when the FIFOs can take the worst case of every pass in
-flight. Back-pressure on either output therefore stops the input and never a
-pipeline stage.
+``ceil(SLOTS / 2)`` record transfers and ``SLOTS`` + 1 value transfers, and S1
+emits a pass only when the FIFOs can take the worst case of every pass in flight
+and of that pass. Back-pressure on either output therefore stops S1 and the
+input, never a stage after S1.
 
 Loader
 ------

@@ -831,8 +831,14 @@ class Block:
                         key = (source.beat, source.index)
                         if key in emit_time and cycle < emit_time[key] + COUNT_WAIT:
                             wait = True
+                    in_flight = sum(1 for stage in snapshot_pipe[2:12] if stage is not None) + 1
+                    blocked_room = (REC_FIFO_DEPTH - rec_fifo - fifo_margin < in_flight * rec_worst
+                                    or VAL_FIFO_DEPTH_PER_SLOT * (slots + 1) - val_fifo - fifo_margin
+                                    < in_flight * val_worst)
                     if wait:
                         stalls["WAIT_STALLS"] += 1
+                    elif blocked_room:
+                        stalls["OUTPUT_STALLS"] += 1
                     else:
                         emitted = item
                         emit_time[(item.beat, item.index)] = cycle
@@ -854,14 +860,8 @@ class Block:
                             holders += [stage.beat for stage in snapshot_pipe[2:7] if stage is not None]
                             blocked_flow = any(beats[holder].flow == flow and beats[holder].last
                                                for holder in holders)
-                        in_flight = sum(1 for stage in snapshot_pipe[2:12] if stage is not None)
-                        in_flight += snapshot_left + 1
-                        blocked_room = (REC_FIFO_DEPTH - rec_fifo - fifo_margin < in_flight * rec_worst
-                                        or VAL_FIFO_DEPTH_PER_SLOT * (slots + 1) - val_fifo - fifo_margin < in_flight * val_worst)
                         if blocked_flow:
                             stalls["WAIT_STALLS"] += 1
-                        elif blocked_room:
-                            stalls["OUTPUT_STALLS"] += 1
                         else:
                             moving_s0 = True
                     if emitted_last or moving_s0:

@@ -189,6 +189,8 @@ module hdp_front_end #(
     logic       room_ok;
     logic       s0_move;
     logic [2:0] passes_ahead;
+    logic [7:0] record_need;
+    logic [7:0] value_need;
     logic       clear_mark;
     logic [hdp_front_pkg::STATE_BITS-1:0] saved_state;
 
@@ -203,10 +205,15 @@ module hdp_front_end #(
 
     assign s1_emit = s1_ready && !hold;
     assign s1_frees = !s1_valid || (s1_emit && s1_final);
-    assign passes_ahead = 3'(s1_valid) + 3'(p2_valid) + 3'(p3_valid) + 3'(p4_valid) + 3'(p5_valid);
-    assign room_ok = (8'(record_room) >= 8'(RECORD_WORST) * (8'(passes_ahead) + 8'd1))
-                  && (8'(value_room) >= 8'(VALUE_WORST) * (8'(passes_ahead) + 8'd1));
-    assign s0_move = s0_valid && s1_frees && !hold && !state_wait && room_ok;
+
+    // Room for the passes in P2 to P5 and the pass in S1.
+    // Formed from registers only to keep it off the S1 parse path.
+    assign passes_ahead = 3'(p2_valid) + 3'(p3_valid) + 3'(p4_valid) + 3'(p5_valid);
+    assign record_need = 8'(RECORD_WORST) * (8'(passes_ahead) + 8'd1);
+    assign value_need = 8'(VALUE_WORST) * (8'(passes_ahead) + 8'd1);
+    assign room_ok = (8'(record_room) >= record_need) && (value_room >= value_need);
+
+    assign s0_move = s0_valid && s1_frees && !hold && !state_wait;
     assign s0_load = !s0_valid || s0_move;
 
     // S1 AND P2
@@ -252,6 +259,7 @@ module hdp_front_end #(
         .rst              (rst),
         .scan_en          (scan_en),
         .hold             (hold),
+        .room             (room_ok),
         .load             (s0_move),
         .load_data        (s0_data),
         .load_keep        (s0_keep),
@@ -564,7 +572,7 @@ module hdp_front_end #(
             count_beat <= accept;
             count_pass_stall <= s1_emit && !s1_first;
             count_wait_stall <= !hold && ((s1_valid && s1_wait) || (s0_valid && s1_frees && state_wait));
-            count_output_stall <= !hold && s0_valid && s1_frees && !state_wait && !room_ok;
+            count_output_stall <= !hold && s1_valid && !s1_wait && !room_ok;
             count_protocol_error <= protocol_total != '0;
             count_opaque <= s1_emit ? s1_opaque : 2'd0;
             count_malformed <= s1_emit ? s1_malformed : 4'd0;

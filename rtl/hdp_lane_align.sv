@@ -8,6 +8,7 @@ module hdp_lane_align
     input  logic                          rst,
     input  logic                          scan_en,
     input  logic                          hold,
+    input  logic                          room,              // output FIFOs can take one more pass
 
     // S0 INTO S1
     input  logic                          load,
@@ -545,7 +546,7 @@ module hdp_lane_align
     // Only a pass with lanes waits, and an empty beat leaves the age alone
     assign framing_wait = s1_valid && beat_keep[0] && framing_age < 3'd4;
     assign framing_end = cut_event[cut_found ? cut_lane : last_valid];
-    assign s1_ready = s1_valid && !framing_wait;
+    assign s1_ready = s1_valid && !framing_wait && room;
     assign s1_final = !cut_found;
     assign s1_first = first_pass;
     assign s1_wait = framing_wait;

@@ -177,7 +177,7 @@ module hdp_record #(
 
     // FIFO STORAGE
     // Entries are written at the end of P10 and may enter the output register at the end of P11.
-    // They count as held from the end of P11, the point at which the admission rule stops counting their pass.
+    // They count as held from the end of P11, the point at which the room check stops counting their pass.
     logic [BANK_BITS-1:0] write_bank;
     logic [ROW_BITS-1:0]  write_row;
     logic [BANK_BITS-1:0] read_bank;
@@ -311,8 +311,11 @@ module hdp_record #(
     end
 
     // ROOM
-    // Free transfers less the worst case of every pass in P6 to P11
+    // Free transfers less the worst case of every pass in P6 to P11, floored at zero
+    localparam int CAPACITY = BANKS * DEPTH;
+
     logic [2:0] in_flight;
+    logic [6:0] used;
 
     always_comb begin
         in_flight = 3'(p11_valid);
@@ -321,6 +324,7 @@ module hdp_record #(
         end
     end
 
-    assign record_room = 7'd32 - 7'(held) - 7'(in_flight) * 7'(TRANSFERS);
+    assign used = 7'(held) + 7'(in_flight) * 7'(TRANSFERS);
+    assign record_room = (used >= 7'(CAPACITY)) ? 7'd0 : 7'(CAPACITY) - used;
 
 endmodule

@@ -443,8 +443,11 @@ module hdp_value_out #(
     end
 
     // ROOM
-    // Free transfers less the worst case of every pass in P6 to P11
+    // Free transfers less the worst case of every pass in P6 to P11, floored at zero
+    localparam int CAPACITY = BANKS * DEPTH;
+
     logic [2:0] in_flight;
+    logic [7:0] used;
 
     always_comb begin
         in_flight = 3'd0;
@@ -456,6 +459,7 @@ module hdp_value_out #(
         end
     end
 
-    assign value_room = 8'd48 - 8'(held) - 8'(in_flight) * 8'(ITEMS);
+    assign used = 8'(held) + 8'(in_flight) * 8'(ITEMS);
+    assign value_room = (used >= 8'(CAPACITY)) ? 8'd0 : 8'(CAPACITY) - used;
 
 endmodule
