@@ -45,3 +45,12 @@ views are estimates.
      - n/a
      - n/a
      - 8,392 cells in the test wrapper
+   * - `004 <004_mutants.rst>`_
+     - db77cd1
+     - mutation run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 and 18 of 20 caught
