@@ -9,7 +9,10 @@
     "rtl/hdp_sram_256x64.sv",
     "rtl/hdp_sram_256x128.sv",
     "rtl/hdp_flow_state.sv",
-    "rtl/hdp_lane_align.sv",
+    "rtl/hdp_beat_scan.sv",
+    "rtl/hdp_pass_scan.sv",
+    "rtl/hdp_lane_parse.sv",
+    "rtl/hdp_framing.sv",
     "rtl/hdp_name_hash.sv",
     "rtl/hdp_value_ext.sv",
     "rtl/hdp_front_end.sv",

@@ -89,12 +89,14 @@ module hdp_front_end #(
             if (skid_push) skid_write <= !skid_write;
             if (take_skid) skid_read <= !skid_read;
             skid_count <= skid_count_next;
-            s_axis_tready <= flow_init_done && dict_init_done && skid_count_next != 2'd2;
+            // Pops are left out, so that the ready register does not wait for the S1 parse
+            s_axis_tready <= flow_init_done && dict_init_done && 2'(skid_count) + 2'(accept) <= 2'd1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (skid_push) begin
+        // A beat that goes straight into S0 is written too, into the free slot, which is never read for it
+        if (accept) begin
             skid_data[skid_write] <= s_axis_tdata;
             skid_keep[skid_write] <= s_axis_tkeep;
             skid_flow[skid_write] <= s_axis_tid;
@@ -110,9 +112,9 @@ module hdp_front_end #(
     logic         s0_last;
     logic         s0_segment;
     logic         s0_reads;
+    logic         s0_error;
+    logic         s0_new;
     logic         previous_valid;
-    logic [6:0]   previous_flow;
-    logic         previous_last;
     logic         next_valid;
     logic [127:0] next_data;
     logic [15:0]  next_keep;
@@ -120,24 +122,16 @@ module hdp_front_end #(
     logic         next_last;
     logic         next_reads;
     logic         next_error;
-    logic [15:0]  next_lanes;
-    logic         next_gap;
 
     always_comb begin
-        logic run;
         next_valid = take_skid || take_input;
-        next_data = take_skid ? skid_data[skid_read] : s_axis_tdata;
-        next_keep = take_skid ? skid_keep[skid_read] : s_axis_tkeep;
-        run = 1'b1;
-        for (int lane = 0; lane < 16; lane++) begin
-            run = run && next_keep[lane];
-            next_lanes[lane] = run;
-        end
-        next_gap = next_keep != next_lanes;
-        next_flow = take_skid ? skid_flow[skid_read] : s_axis_tid;
-        next_last = take_skid ? skid_last[skid_read] : s_axis_tlast;
-        next_reads = !previous_valid || next_flow != previous_flow;
-        next_error = previous_valid && !previous_last && next_flow != previous_flow;
+        next_data = (skid_count != 2'd0) ? skid_data[skid_read] : s_axis_tdata;
+        next_keep = (skid_count != 2'd0) ? skid_keep[skid_read] : s_axis_tkeep;
+        next_flow = (skid_count != 2'd0) ? skid_flow[skid_read] : s_axis_tid;
+        next_last = (skid_count != 2'd0) ? skid_last[skid_read] : s_axis_tlast;
+        // S0 keeps the flow and tlast of the last beat taken, also after it moved on
+        next_reads = !previous_valid || next_flow != s0_flow;
+        next_error = previous_valid && !s0_last && next_flow != s0_flow;
     end
 
     logic s0_gated_clk;
@@ -150,25 +144,24 @@ module hdp_front_end #(
 
     always_ff @(posedge s0_gated_clk) begin
         s0_data <= next_data;
-        s0_keep <= next_lanes;
+        s0_keep <= next_keep;
         s0_flow <= next_flow;
         s0_last <= next_last;
         s0_reads <= next_reads;
-        s0_segment <= next_reads || previous_last;
+        s0_segment <= next_reads || !previous_valid || s0_last;
+        s0_error <= next_error;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             s0_valid <= 1'b0;
+            s0_new <= 1'b0;
             previous_valid <= 1'b0;
-            previous_flow <= '0;
-            previous_last <= 1'b1;
         end else begin
             if (s0_load) s0_valid <= next_valid;
+            s0_new <= next_valid;
             if (next_valid) begin
                 previous_valid <= 1'b1;
-                previous_flow <= next_flow;
-                previous_last <= next_last;
             end
         end
     end
@@ -181,16 +174,13 @@ module hdp_front_end #(
     logic       s1_final;
     logic       s1_first;
     logic       s1_wait;
-    logic [3:0] s1_malformed;
-    logic [1:0] s1_opaque;
+    logic [3:0] p2_malformed;
     logic       s1_emit;
     logic       s1_frees;
     logic       state_wait;
     logic       room_ok;
     logic       s0_move;
     logic [2:0] passes_ahead;
-    logic [7:0] record_need;
-    logic [7:0] value_need;
     logic       clear_mark;
     logic [hdp_front_pkg::STATE_BITS-1:0] saved_state;
 
@@ -205,14 +195,10 @@ module hdp_front_end #(
 
     assign s1_emit = s1_ready && !hold;
     assign s1_frees = !s1_valid || (s1_emit && s1_final);
-
-    // Room for the passes in P2 to P5 and the pass in S1.
-    // Formed from registers only to keep it off the S1 parse path.
+    // room for the passes in P2 to P5 and the one that S1 emits, from registers and the back end's room
     assign passes_ahead = 3'(p2_valid) + 3'(p3_valid) + 3'(p4_valid) + 3'(p5_valid);
-    assign record_need = 8'(RECORD_WORST) * (8'(passes_ahead) + 8'd1);
-    assign value_need = 8'(VALUE_WORST) * (8'(passes_ahead) + 8'd1);
-    assign room_ok = (8'(record_room) >= record_need) && (value_room >= value_need);
-
+    assign room_ok = (8'(record_room) >= 8'(RECORD_WORST) * (8'(passes_ahead) + 8'd1))
+                  && (8'(value_room) >= 8'(VALUE_WORST) * (8'(passes_ahead) + 8'd1));
     assign s0_move = s0_valid && s1_frees && !hold && !state_wait;
     assign s0_load = !s0_valid || s0_move;
 
@@ -222,10 +208,9 @@ module hdp_front_end #(
     logic                   p3_pass_last;
     logic                   p3_restore;
     logic [31:0]            p3_restore_hash;
-    logic [47:0]            p3_restore_count;
-    logic [29:0]            p3_end_control;
-    logic                   p3_end_digits;
-    logic [79:0]            p3_end_buffer;
+    logic [hdp_front_pkg::STATE_BITS-1:0] p3_end_state;
+    logic                   p3_end_pending;
+    logic [2:0]             p3_end_tag;
     logic [127:0]           p3_bytes;
     logic                   p3_carry_name;
     logic                   p3_open_name;
@@ -245,82 +230,130 @@ module hdp_front_end #(
     logic [SLOTS:0][6:0]    p3_value_line;
     logic [SLOTS:0]         p3_value_chunked;
     logic [SLOTS:0][2:0]    p3_value_flags;
-    logic                   p3_give_count;
-    logic                   p3_give_hex;
+    logic [SLOTS:0]         p3_value_fifteen;
     logic [79:0]            p3_give_buffer;
-    logic                   p3_body;
-    logic [4:0]             p3_body_lanes;
-    logic [47:0]            p5_count_value;
 
-    hdp_lane_align #(
+    logic                   sample_valid;
+    logic [2:0]             sample_tag;
+    logic                   sample_chunk;
+    logic                   sample_te_seen;
+    logic                   sample_te_chunked;
+    logic                   sample_cl_seen;
+    logic                   sample_cl_bad;
+    logic                   sample_cl_fifteen;
+    logic [3:0]             sample_chunk_digits;
+    logic [59:0]            sample_digits;
+    logic                   decision_valid;
+    logic [2:0]             decision_tag;
+    logic [2:0]             decision_phase;
+    logic [47:0]            decision_count;
+    logic [4:0]             decision_small;
+    logic                   opaque_event;
+    logic [2:0]             decided_phase;
+    logic [47:0]            decided_count;
+    logic [2:0]             p5_end_tag;
+
+    hdp_lane_parse #(
         .SLOTS (SLOTS)
-    ) u_align (
-        .clk              (clk),
-        .rst              (rst),
-        .scan_en          (scan_en),
-        .hold             (hold),
-        .room             (room_ok),
-        .load             (s0_move),
-        .load_data        (s0_data),
-        .load_keep        (s0_keep),
-        .load_flow        (s0_flow),
-        .load_last        (s0_last),
-        .load_segment     (s0_segment),
-        .load_restore     (s0_segment && (s0_reads || clear_mark)),
-        .load_state       (clear_mark ? '0 : saved_state),
-        .p5_count         (p5_count_value),
-        .s1_valid         (s1_valid),
-        .s1_flow          (s1_flow),
-        .s1_last          (s1_last),
-        .s1_ready         (s1_ready),
-        .s1_final         (s1_final),
-        .s1_first         (s1_first),
-        .s1_wait          (s1_wait),
-        .s1_malformed     (s1_malformed),
-        .s1_opaque        (s1_opaque),
-        .p2_valid         (p2_valid),
-        .p2_flow          (p2_flow),
-        .p2_beat_last     (p2_beat_last),
-        .p3_valid         (p3_valid),
-        .p3_flow          (p3_flow),
-        .p3_beat_last     (p3_beat_last),
-        .p3_pass_last     (p3_pass_last),
-        .p3_restore       (p3_restore),
-        .p3_restore_hash  (p3_restore_hash),
-        .p3_restore_count (p3_restore_count),
-        .p3_end_control   (p3_end_control),
-        .p3_end_digits    (p3_end_digits),
-        .p3_end_buffer    (p3_end_buffer),
-        .p3_bytes         (p3_bytes),
-        .p3_carry_name    (p3_carry_name),
-        .p3_open_name     (p3_open_name),
-        .p3_open_span     (p3_open_span),
-        .p3_window        (p3_window),
-        .p3_window_length (p3_window_length),
-        .p3_name_valid    (p3_name_valid),
-        .p3_name_bytes    (p3_name_bytes),
-        .p3_name_length   (p3_name_length),
-        .p3_name_line     (p3_name_line),
-        .p3_name_field    (p3_name_field),
-        .p3_name_crossed  (p3_name_crossed),
-        .p3_value_valid   (p3_value_valid),
-        .p3_value_kind    (p3_value_kind),
-        .p3_value_keep    (p3_value_keep),
-        .p3_value_last    (p3_value_last),
-        .p3_value_line    (p3_value_line),
-        .p3_value_chunked (p3_value_chunked),
-        .p3_value_flags   (p3_value_flags),
-        .p3_give_count    (p3_give_count),
-        .p3_give_hex      (p3_give_hex),
-        .p3_give_buffer   (p3_give_buffer),
-        .p3_body          (p3_body),
-        .p3_body_lanes    (p3_body_lanes)
+    ) u_parse (
+        .clk                 (clk),
+        .rst                 (rst),
+        .scan_en             (scan_en),
+        .hold                (hold),
+        .room                (room_ok),
+        .load                (s0_move),
+        .load_data           (s0_data),
+        .load_keep           (s0_keep),
+        .load_flow           (s0_flow),
+        .load_last           (s0_last),
+        .load_segment        (s0_segment),
+        .load_restore        (s0_segment && (s0_reads || clear_mark)),
+        .load_state          (clear_mark ? '0 : saved_state),
+        .decision_valid      (decision_valid),
+        .decision_tag        (decision_tag),
+        .decision_phase      (decision_phase),
+        .decision_count      (decision_count),
+        .decision_small      (decision_small),
+        .s1_valid            (s1_valid),
+        .s1_flow             (s1_flow),
+        .s1_last             (s1_last),
+        .s1_ready            (s1_ready),
+        .s1_final            (s1_final),
+        .s1_first            (s1_first),
+        .s1_wait             (s1_wait),
+        .p2_valid            (p2_valid),
+        .p2_flow             (p2_flow),
+        .p2_beat_last        (p2_beat_last),
+        .p2_malformed        (p2_malformed),
+        .sample_valid        (sample_valid),
+        .sample_tag          (sample_tag),
+        .sample_chunk        (sample_chunk),
+        .sample_te_seen      (sample_te_seen),
+        .sample_te_chunked   (sample_te_chunked),
+        .sample_cl_seen      (sample_cl_seen),
+        .sample_cl_bad       (sample_cl_bad),
+        .sample_cl_fifteen   (sample_cl_fifteen),
+        .sample_chunk_digits (sample_chunk_digits),
+        .sample_digits       (sample_digits),
+        .p3_valid            (p3_valid),
+        .p3_flow             (p3_flow),
+        .p3_beat_last        (p3_beat_last),
+        .p3_pass_last        (p3_pass_last),
+        .p3_restore          (p3_restore),
+        .p3_restore_hash     (p3_restore_hash),
+        .p3_end_state        (p3_end_state),
+        .p3_end_pending      (p3_end_pending),
+        .p3_end_tag          (p3_end_tag),
+        .p3_bytes            (p3_bytes),
+        .p3_carry_name       (p3_carry_name),
+        .p3_open_name        (p3_open_name),
+        .p3_open_span        (p3_open_span),
+        .p3_window           (p3_window),
+        .p3_window_length    (p3_window_length),
+        .p3_name_valid       (p3_name_valid),
+        .p3_name_bytes       (p3_name_bytes),
+        .p3_name_length      (p3_name_length),
+        .p3_name_line        (p3_name_line),
+        .p3_name_field       (p3_name_field),
+        .p3_name_crossed     (p3_name_crossed),
+        .p3_value_valid      (p3_value_valid),
+        .p3_value_kind       (p3_value_kind),
+        .p3_value_keep       (p3_value_keep),
+        .p3_value_last       (p3_value_last),
+        .p3_value_line       (p3_value_line),
+        .p3_value_chunked    (p3_value_chunked),
+        .p3_value_flags      (p3_value_flags),
+        .p3_value_fifteen    (p3_value_fifteen),
+        .p3_give_buffer      (p3_give_buffer)
+    );
+
+    hdp_framing u_framing (
+        .clk                 (clk),
+        .rst                 (rst),
+        .sample_valid        (sample_valid),
+        .sample_tag          (sample_tag),
+        .sample_chunk        (sample_chunk),
+        .sample_te_seen      (sample_te_seen),
+        .sample_te_chunked   (sample_te_chunked),
+        .sample_cl_seen      (sample_cl_seen),
+        .sample_cl_bad       (sample_cl_bad),
+        .sample_cl_fifteen   (sample_cl_fifteen),
+        .sample_chunk_digits (sample_chunk_digits),
+        .sample_digits       (sample_digits),
+        .decision_valid      (decision_valid),
+        .decision_tag        (decision_tag),
+        .decision_phase      (decision_phase),
+        .decision_count      (decision_count),
+        .decision_small      (decision_small),
+        .opaque_event        (opaque_event),
+        .read_tag            (p5_end_tag),
+        .read_phase          (decided_phase),
+        .read_count          (decided_count)
     );
 
     // P3 AND P4 UNITS
     logic [SLOTS-1:0][31:0] p4_name_hash;
     logic [31:0]            p4_end_hash;
-    logic [47:0]            p4_count;
     logic [SLOTS:0]         p4_item_valid;
     logic [SLOTS:0][1:0]    p4_item_kind;
     logic [SLOTS:0][15:0]   p4_item_keep;
@@ -354,7 +387,6 @@ module hdp_front_end #(
         .scan_en          (scan_en),
         .hold             (hold),
         .p3_valid         (p3_valid),
-        .p3_give_hex      (p3_give_hex),
         .p3_give_buffer   (p3_give_buffer),
         .p3_value_valid   (p3_value_valid),
         .p3_value_kind    (p3_value_kind),
@@ -363,7 +395,7 @@ module hdp_front_end #(
         .p3_value_line    (p3_value_line),
         .p3_value_chunked (p3_value_chunked),
         .p3_value_flags   (p3_value_flags),
-        .p4_count         (p4_count),
+        .p3_value_fifteen (p3_value_fifteen),
         .p4_item_valid    (p4_item_valid),
         .p4_item_kind     (p4_item_kind),
         .p4_item_keep     (p4_item_keep),
@@ -376,11 +408,9 @@ module hdp_front_end #(
     logic [6:0]              p4_flow;
     logic                    p4_beat_last;
     logic                    p4_pass_last;
-    logic                    p4_restore;
-    logic [47:0]             p4_restore_count;
-    logic [29:0]             p4_end_control;
-    logic                    p4_end_digits;
-    logic [79:0]             p4_end_buffer;
+    logic [hdp_front_pkg::STATE_BITS-1:0] p4_end_state;
+    logic                    p4_end_pending;
+    logic [2:0]              p4_end_tag;
     logic [127:0]            p4_bytes;
     logic [SLOTS-1:0]        p4_name_valid;
     logic [SLOTS-1:0][255:0] p4_name_bytes;
@@ -388,9 +418,6 @@ module hdp_front_end #(
     logic [SLOTS-1:0][6:0]   p4_name_line;
     logic [SLOTS-1:0][1:0]   p4_name_field;
     logic [SLOTS-1:0]        p4_name_crossed;
-    logic                    p4_give_count;
-    logic                    p4_body;
-    logic [4:0]              p4_body_lanes;
 
     logic p4_gated_clk;
     hdp_clock_gate u_gate_p4 (
@@ -404,11 +431,9 @@ module hdp_front_end #(
         p4_flow <= p3_flow;
         p4_beat_last <= p3_beat_last;
         p4_pass_last <= p3_pass_last;
-        p4_restore <= p3_restore;
-        p4_restore_count <= p3_restore_count;
-        p4_end_control <= p3_end_control;
-        p4_end_digits <= p3_end_digits;
-        p4_end_buffer <= p3_end_buffer;
+        p4_end_state <= p3_end_state;
+        p4_end_pending <= p3_end_pending;
+        p4_end_tag <= p3_end_tag;
         p4_bytes <= p3_bytes;
         p4_name_valid <= p3_name_valid;
         p4_name_bytes <= p3_name_bytes;
@@ -416,45 +441,22 @@ module hdp_front_end #(
         p4_name_line <= p3_name_line;
         p4_name_field <= p3_name_field;
         p4_name_crossed <= p3_name_crossed;
-        p4_give_count <= p3_give_count;
-        p4_body <= p3_body;
-        p4_body_lanes <= p3_body_lanes;
-    end
-
-    // P4 COUNT
-    logic [47:0] count_live;
-    logic [47:0] count_base;
-    logic [47:0] count_after;
-
-    always_comb begin
-        count_base = p4_restore ? p4_restore_count : count_live;
-        if (p4_give_count) begin
-            count_after = p4_count;
-        end else if (p4_body) begin
-            count_after = count_base - 48'(p4_body_lanes);
-        end else begin
-            count_after = count_base;
-        end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             p4_valid <= 1'b0;
-            count_live <= '0;
         end else if (!hold) begin
             p4_valid <= p3_valid;
-            if (p4_valid) count_live <= count_after;
         end
     end
 
     // P5 PASS REGISTER
     logic                    p5_beat_last;
     logic                    p5_pass_last;
-    logic [29:0]             p5_end_control;
-    logic                    p5_end_digits;
-    logic [79:0]             p5_end_buffer;
+    logic [hdp_front_pkg::STATE_BITS-1:0] p5_end_state;
+    logic                    p5_end_pending;
     logic [31:0]             p5_end_hash;
-    logic [47:0]             p5_count_after;
 
     logic p5_gated_clk;
     hdp_clock_gate u_gate_p5 (
@@ -482,12 +484,10 @@ module hdp_front_end #(
         item_data <= p4_item_data;
         p5_beat_last <= p4_beat_last;
         p5_pass_last <= p4_pass_last;
-        p5_end_control <= p4_end_control;
-        p5_end_digits <= p4_end_digits;
-        p5_end_buffer <= p4_end_buffer;
+        p5_end_state <= p4_end_state;
+        p5_end_pending <= p4_end_pending;
+        p5_end_tag <= p4_end_tag;
         p5_end_hash <= p4_end_hash;
-        p5_count_after <= count_after;
-        p5_count_value <= p4_count;
     end
 
     always_ff @(posedge clk) begin
@@ -512,11 +512,19 @@ module hdp_front_end #(
     logic [5:0][6:0]       holder_flow;
 
     assign save = p5_valid && p5_pass_last && p5_beat_last && !hold;
-    assign save_state[29:0] = p5_end_control;
-    assign save_state[61:30] = p5_end_digits ? p5_end_buffer[31:0] : p5_end_hash;
-    assign save_state[63:62] = 2'b0;
-    assign save_state[111:64] = p5_end_digits ? p5_end_buffer[79:32] : p5_count_after;
-    assign read_flow_next = next_valid ? next_flow : s0_flow;
+    // The framing decision of a segment that ended on a framing point comes from the decision table
+    always_comb begin
+        save_state = p5_end_state;
+        if (p5_end_pending) begin
+            save_state[2:0] = decided_phase;
+            save_state[hdp_front_pkg::DIGITS_LOW +: 48] = decided_count;
+        end
+        if (save_state[2:0] == hdp_front_pkg::PH_HEADER && save_state[4:3] == hdp_front_pkg::LINE_NAME) begin
+            save_state[hdp_front_pkg::HASH_LOW +: 32] = p5_end_hash;
+        end
+    end
+
+    assign read_flow_next = (skid_count != 2'd0) ? skid_flow[skid_read] : s_axis_tid;
 
     assign holder_valid = {s1_valid && s1_last, p2_valid && p2_beat_last, p3_valid && p3_beat_last,
                            p4_valid && p4_beat_last, p5_valid && p5_beat_last, p6_valid};
@@ -527,6 +535,8 @@ module hdp_front_end #(
         .rst            (rst),
         .scan_en        (scan_en),
         .read_flow_next (read_flow_next),
+        .s0_enter       (next_valid),
+        .s0_valid       (s0_valid),
         .s0_flow        (s0_flow),
         .s0_reads       (s0_valid && s0_reads),
         .consume        (s0_move && s0_segment),
@@ -544,18 +554,19 @@ module hdp_front_end #(
     );
 
     // COUNTER EVENTS
-    // A beat can carry both protocol errors. The second one waits in a backlog (saturating at 255)
-    // and is counted in the next cycle that has no error of its own.
-    logic [7:0] protocol_backlog;
-    logic [8:0] protocol_total;
+    // A beat can raise two protocol errors (a torn segment and a gap in tkeep), so they queue for the one-bit pulse.
+    logic [3:0] protocol_pending;
+    logic [4:0] protocol_total;
 
-    assign protocol_total = 9'(protocol_backlog) + 9'(next_valid && next_error) + 9'(next_valid && next_gap);
+    assign protocol_total = 5'(protocol_pending)
+                          + 5'(s0_new && s0_error)
+                          + 5'(s0_new && (s0_keep & (s0_keep + 16'd1)) != '0);
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            protocol_backlog <= '0;
-        end else if (protocol_total != '0) begin
-            protocol_backlog <= (protocol_total > 9'd256) ? 8'd255 : 8'(protocol_total - 9'd1);
+            protocol_pending <= '0;
+        end else begin
+            protocol_pending <= (protocol_total == '0) ? '0 : 4'(protocol_total - 5'd1);
         end
     end
 
@@ -574,8 +585,8 @@ module hdp_front_end #(
             count_wait_stall <= !hold && ((s1_valid && s1_wait) || (s0_valid && s1_frees && state_wait));
             count_output_stall <= !hold && s1_valid && !s1_wait && !room_ok;
             count_protocol_error <= protocol_total != '0;
-            count_opaque <= s1_emit ? s1_opaque : 2'd0;
-            count_malformed <= s1_emit ? s1_malformed : 4'd0;
+            count_opaque <= {1'b0, opaque_event};
+            count_malformed <= p2_malformed;
         end
     end
 

@@ -34,56 +34,28 @@ package hdp_front_pkg;
     localparam logic [1:0] CL_TRAIL  = 2'd2;
     localparam logic [1:0] CL_BAD    = 2'd3;
 
-    // COMPARE WITH 2^48
-    localparam logic [1:0] CMP_EQUAL = 2'd0;
-    localparam logic [1:0] CMP_LESS  = 2'd1;
-    localparam logic [1:0] CMP_MORE  = 2'd2;
+    // LINE STATES OF THE S1 PARSE
+    localparam logic [2:0] LS_REQUEST  = 3'd0;
+    localparam logic [2:0] LS_RESPONSE = 3'd1;
+    localparam logic [2:0] LS_HEADER   = 3'd2;
+    localparam logic [2:0] LS_FRAMED   = 3'd3;   // header line of a block whose end is a framing point
+    localparam logic [2:0] LS_TRAILER  = 3'd4;
+    localparam logic [2:0] LS_CEND     = 3'd5;
+    localparam logic [2:0] LS_CSIZE    = 3'd6;
+    localparam logic [2:0] LS_CUT      = 3'd7;
 
     // ITEM KINDS
     localparam logic [1:0] ITEM_HOST = 2'd0;
     localparam logic [1:0] ITEM_CL   = 2'd1;
     localparam logic [1:0] ITEM_TE   = 2'd2;
 
-    // Small counts saturate here; a larger count is taken from the conversion at P5
-    localparam logic [6:0] SMALL_MAX = 7'd127;
+    localparam int STATE_BITS = 120;
 
-    localparam int STATE_BITS = 112;
-
-    // Parse state at a lane boundary
-    typedef struct packed {
-        logic [2:0] phase;
-        logic [1:0] sub;          // START prefix, HEADER line position, TRAILER bit 0 line not empty
-        logic       response;
-        logic [6:0] line;
-        logic       cl_seen;
-        logic       cl_bad;       // invalid, overflowing or duplicated
-        logic       te_seen;
-        logic       te_chunked;
-        logic [6:0] cl_small;     // last Content-Length, saturated
-        logic [5:0] name_length;
-        logic [2:0] candidates;   // content-length, transfer-encoding, host
-        logic       all_cr;       // every name byte so far is CR
-        logic       crossed;
-        logic [1:0] field;
-        logic       value_started;
-        logic [1:0] cl_state;
-        logic [4:0] cl_digits;
-        logic [1:0] cl_compare;
-        logic       cl_duplicate;
-        logic [3:0] te_position;  // 0 between tokens, 1 to 7 matched, 8 other token
-        logic       te_last;
-        logic [3:0] chunk_digits;
-        logic       chunk_in_digits;
-        logic       chunk_nonzero;
-        logic [6:0] digits_small; // value of the digit line so far, saturated
-        logic [4:0] body_left;    // 31 when the body outlasts the beat
-    } sweep_t;
-
-    // Per-lane results of the S1 parse
+    // Per-lane results of the P2 lane parse
     typedef struct packed {
         logic       name;         // kept name byte
         logic [1:0] span;         // name span or name end index
-        logic [5:0] position;     // byte position in its name, or the name length at a colon
+        logic [5:0] position;     // name length at a colon
         logic       colon;        // name end
         logic [1:0] name_field;
         logic       crossed;
@@ -99,92 +71,185 @@ package hdp_front_pkg;
         logic       cl_invalid;
         logic       cl_duplicate;
         logic       cl_overflow;
-        logic       body;
-        logic       give;         // LF of a line that gives a count
     } lane_t;
+
+    // Facts of a beat for the S1 scan
+    typedef struct packed {
+        logic [4:0]       count;
+        logic [15:0]      valid;        // lanes below the first 0 bit of tkeep
+        logic [15:0]      last;         // last valid lane, one-hot
+        logic [15:0]      lf;
+        logic [15:0]      cr;
+        logic [15:0]      colon;
+        logic [15:0]      blank;        // every byte from the line start to the lane is CR
+        logic [15:0]      colon_before; // a colon from the line start to the lane
+        logic [15:0]      match_cl;
+        logic [15:0]      match_host;
+        logic [15:0]      line_cl;      // LF of a line named content-length
+        logic [15:0]      h;
+        logic [15:0]      ht;
+        logic             t_first;
+        logic [14:0]      suffix_cl;
+        logic [15:0]      suffix_te;
+        logic [4:0]       suffix_host;
+        logic [14:0]      middle_cl;
+        logic [17:0]      middle_te;
+        logic [4:0]       middle_host;
+        logic [4:0]       tail_start;
+        logic [4:0]       tail_length;
+        logic             tail_cr;
+        logic             tail_colon;
+        logic [2:0]       prefix_tail;  // host, transfer-encoding, content-length
+        logic [1:0]       tail_field;   // field of the first colon of the last line
+    } line_scan_t;
+
+    // Transfer-Encoding tokens ending at each lane, found in S0 for the value facts of S1
+    typedef struct packed {
+        logic [15:0]      chunked_fresh;  // the token is "chunked", in a line that starts in the beat
+        logic [15:0][3:0] length_fresh;   // its length when it matches "chunked" so far, else 8
+        logic [15:0]      opening;        // no token boundary before the lane
+        logic [15:0][3:0] length_zero;
+        logic [15:0]      match_zero;
+        logic [15:0][7:1] carried_zero;   // the token completes "chunked" after that many carried bytes
+    } token_scan_t;
+
+    // Facts of a beat for the value fields, each before positions 0 to 16
+    typedef struct packed {
+        logic [15:0][3:0] offset;       // lane minus its line start
+        logic [15:0]      kill;         // the line ends in this beat with no colon from the lane on
+        logic [15:0]      digit;
+        logic [15:0]      hex;
+        logic [16:0]      started_fresh;
+        logic [16:0]      started_zero;
+        logic [16:0]      cl_other_fresh;
+        logic [16:0]      cl_other_zero;
+        logic [16:0]      cl_ows_zero;
+        logic [16:0]      cl_digit_fresh;
+        logic [16:0]      cl_digit_zero;
+        logic [16:0]      cl_gap_fresh;
+        logic [16:0]      cl_gap_zero;
+        logic [16:0]      cl_split_fresh;
+        logic [16:0]      cl_split_zero;
+        logic [16:0]      cl_ows_digit_zero;
+        logic [16:0]      hex_run;
+        logic [16:0]      te_chunked_fresh;
+        logic [16:0]      te_open_fresh;
+        logic [16:0][3:0] te_length_fresh;
+        logic [16:0]      te_any_zero;
+        logic [16:0]      te_separator_zero;
+        logic [16:0]      te_open_zero;
+        logic [16:0]      te_first_zero;
+        logic [16:0][3:0] te_length_zero;
+        logic [16:0]      te_match_zero;
+        logic [16:0][7:1] te_carried_zero;
+        logic [16:0][1:0] line_field;   // field of the first colon of the line before the position
+    } value_scan_t;
+
+    // Line-level state at the start of a pass
+    typedef struct packed {
+        logic        pending;      // phase and count come from the framing decision
+        logic [2:0]  tag;          // framing pass that decides them
+        logic [2:0]  phase;
+        logic [1:0]  sub;          // START prefix, HEADER line position, TRAILER bit 0 line not empty
+        logic        framed;       // response, or a Content-Length or Transfer-Encoding line seen
+        logic        all_cr;
+        logic [2:0]  alive;        // host, transfer-encoding, content-length still match the name
+        logic [5:0]  name_length;
+        logic        crossed;
+        logic [47:0] count;
+    } start_t;
+
+    // Value-level state carried from pass to pass in P2
+    typedef struct packed {
+        logic [6:0] line;
+        logic [1:0] field;
+        logic       started;
+        logic [1:0] cl_state;
+        logic [4:0] cl_digits;
+        logic       cl_duplicate;
+        logic [3:0] te_position;   // 0 between tokens, 1 to 7 matched, 8 other token
+        logic       te_last;
+        logic [3:0] chunk_digits;
+        logic       chunk_in_digits;
+        logic       cl_seen;
+        logic       cl_bad;        // invalid, duplicated or more than 15 digits
+        logic       cl_fifteen;    // a value of exactly 15 digits, compared with 2^48 later
+        logic       te_seen;
+        logic       te_chunked;
+    } detail_t;
 
     function automatic logic [7:0] lowercase(input logic [7:0] value);
         return (value >= 8'h41 && value <= 8'h5A) ? value + 8'h20 : value;
     endfunction
 
+    // SAVED STATE
+    // Bits 16:0 phase, sub, line and block flags, 32:17 by line position, 58:27 name hash,
+    // 118:59 digits of the open or last Content-Length value, chunk-size digits or the count, 119 fifteen digits.
+    localparam int HASH_LOW = 27;
+    localparam int DIGITS_LOW = 59;
+
     /* verilator lint_off UNUSEDSIGNAL */
 
-    // Whether the state holds a digit buffer in place of the hash and count
-    function automatic logic in_digits(input sweep_t state);
-        return (state.phase == PH_CSIZE)
-            || (state.phase == PH_HEADER && state.sub == LINE_VALUE && state.field == FIELD_CL);
-    endfunction
-
-    // SAVED STATE
-    // Bits 29:0 control, 61:30 hash or digits, 111:64 count or digits
-
-    function automatic logic [29:0] pack_control(input sweep_t state);
-        logic [12:0] union_bits;
-        union_bits = '0;
-        if (state.phase == PH_HEADER && state.sub == LINE_NAME) begin
-            union_bits = {state.name_length, state.candidates, state.all_cr, 3'b0};
-        end else if (state.phase == PH_HEADER && state.sub == LINE_VALUE) begin
-            if (state.field == FIELD_CL) begin
-                union_bits = {state.field, state.value_started, state.cl_state, state.cl_digits,
-                              state.cl_compare, state.cl_duplicate};
-            end else if (state.field == FIELD_TE) begin
-                union_bits = {state.field, state.value_started, state.te_position, state.te_last, 5'b0};
-            end else begin
-                union_bits = {state.field, state.value_started, 10'b0};
-            end
-        end else if (state.phase == PH_CSIZE) begin
-            union_bits = {state.chunk_digits, state.chunk_in_digits, 8'b0};
+    function automatic logic [STATE_BITS-1:0] pack_state(input start_t line_state, input detail_t detail,
+                                                         input logic [59:0] digits);
+        logic [STATE_BITS-1:0] saved;
+        saved = '0;
+        saved[2:0] = line_state.phase;
+        saved[4:3] = line_state.sub;
+        saved[11:5] = detail.line;
+        saved[12] = detail.cl_seen;
+        saved[13] = detail.cl_bad;
+        saved[14] = detail.te_seen;
+        saved[15] = detail.te_chunked;
+        saved[16] = line_state.framed;
+        saved[119] = detail.cl_fifteen;
+        if (line_state.phase == PH_HEADER && line_state.sub == LINE_NAME) begin
+            saved[26:17] = {line_state.all_cr, line_state.alive, line_state.name_length};
+        end else if (line_state.phase == PH_HEADER && line_state.sub == LINE_VALUE) begin
+            saved[32:17] = {detail.te_last, detail.te_position, detail.cl_duplicate, detail.cl_digits,
+                            detail.cl_state, detail.started, detail.field};
+        end else if (line_state.phase == PH_CSIZE) begin
+            saved[21:17] = {detail.chunk_in_digits, detail.chunk_digits};
         end
-        return {union_bits, state.te_chunked, state.te_seen, state.cl_bad, state.cl_seen,
-                state.line, state.response, state.sub, state.phase};
+        if (line_state.phase == PH_BODY || line_state.phase == PH_CDATA) begin
+            saved[DIGITS_LOW +: 48] = line_state.count;
+        end else if (line_state.phase == PH_HEADER || line_state.phase == PH_CSIZE) begin
+            saved[DIGITS_LOW +: 60] = digits;
+        end
+        return saved;
     endfunction
 
-    function automatic sweep_t unpack_state(input logic [STATE_BITS-1:0] saved);
-        sweep_t      state;
-        logic [12:0] union_bits;
-        logic [79:0] digits;
-        logic [47:0] count;
-        logic [9:0]  low_value;
+    function automatic start_t saved_start(input logic [STATE_BITS-1:0] saved);
+        start_t state;
         state = '0;
-        union_bits = saved[29:17];
-        count = saved[111:64];
-        digits = {saved[111:64], saved[61:30]};
         state.phase = saved[2:0];
         state.sub = saved[4:3];
-        state.response = saved[5];
-        state.line = saved[12:6];
-        state.cl_seen = saved[13];
-        state.cl_bad = saved[14];
-        state.te_seen = saved[15];
-        state.te_chunked = saved[16];
-        state.cl_small = (count > 48'd126) ? SMALL_MAX : count[6:0];
-        state.body_left = 5'd31;
+        state.framed = saved[16];
         if (state.phase == PH_HEADER && state.sub == LINE_NAME) begin
-            state.name_length = union_bits[12:7];
-            state.candidates = union_bits[6:4];
-            state.all_cr = union_bits[3];
+            {state.all_cr, state.alive, state.name_length} = saved[26:17];
             state.crossed = 1'b1;
-        end else if (state.phase == PH_HEADER && state.sub == LINE_VALUE) begin
-            state.field = union_bits[12:11];
-            state.value_started = union_bits[10];
-            if (state.field == FIELD_CL) begin
-                state.cl_state = union_bits[9:8];
-                state.cl_digits = union_bits[7:3];
-                state.cl_compare = union_bits[2:1];
-                state.cl_duplicate = union_bits[0];
-                low_value = 10'(digits[11:8]) * 10'd100 + 10'(digits[7:4]) * 10'd10 + 10'(digits[3:0]);
-                state.digits_small = (|digits[79:12] || low_value > 10'd126) ? SMALL_MAX : low_value[6:0];
-            end else if (state.field == FIELD_TE) begin
-                state.te_position = union_bits[9:6];
-                state.te_last = union_bits[5];
-            end
-        end else if (state.phase == PH_CSIZE) begin
-            state.chunk_digits = union_bits[12:9];
-            state.chunk_in_digits = union_bits[8];
-            state.chunk_nonzero = |digits[47:0];
-            state.digits_small = (|digits[47:7]) ? SMALL_MAX : digits[6:0];
         end
+        if (state.phase == PH_BODY || state.phase == PH_CDATA) state.count = saved[DIGITS_LOW +: 48];
         return state;
+    endfunction
+
+    function automatic detail_t saved_detail(input logic [STATE_BITS-1:0] saved);
+        detail_t detail;
+        detail = '0;
+        detail.line = saved[11:5];
+        detail.cl_seen = saved[12];
+        detail.cl_bad = saved[13];
+        detail.te_seen = saved[14];
+        detail.te_chunked = saved[15];
+        detail.cl_fifteen = saved[119];
+        detail.chunk_in_digits = 1'b1;
+        if (saved[2:0] == PH_HEADER && saved[4:3] == LINE_VALUE) begin
+            {detail.te_last, detail.te_position, detail.cl_duplicate, detail.cl_digits,
+             detail.cl_state, detail.started, detail.field} = saved[32:17];
+        end else if (saved[2:0] == PH_CSIZE) begin
+            {detail.chunk_in_digits, detail.chunk_digits} = saved[21:17];
+        end
+        return detail;
     endfunction
 
     /* verilator lint_on UNUSEDSIGNAL */

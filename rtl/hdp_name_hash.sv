@@ -147,7 +147,7 @@ module hdp_name_hash #(
     logic [SLOTS:0][31:0] running;
     logic [1:0]           open_span;
 
-    assign open_span = (p4_open_span > 2'(SLOTS)) ? 2'(SLOTS) : p4_open_span;
+    assign open_span = (p4_open_span >= 2'(SLOTS)) ? 2'(SLOTS) : p4_open_span;
 
     always_comb begin
         carried = p4_restore ? p4_restore_hash : hash_live;

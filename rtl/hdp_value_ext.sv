@@ -1,4 +1,4 @@
-// Content-Length and chunk-size conversion and value items of a pass (P3 and P4).
+// Content-Length conversion and value items of a pass (P3 and P4).
 module hdp_value_ext
     import hdp_front_pkg::*;
 #(
@@ -10,18 +10,17 @@ module hdp_value_ext
 
     // PASS AT P3
     input  logic                   p3_valid,
-    input  logic                   p3_give_hex,
-    input  logic [79:0]            p3_give_buffer,    // twenty decimal digits or twelve hex digits
+    input  logic [79:0]            p3_give_buffer,    // last twenty decimal digits
     input  logic [SLOTS:0]         p3_value_valid,
     input  logic [SLOTS:0][1:0]    p3_value_kind,
     input  logic [SLOTS:0][15:0]   p3_value_keep,
     input  logic [SLOTS:0]         p3_value_last,
     input  logic [SLOTS:0][6:0]    p3_value_line,
     input  logic [SLOTS:0]         p3_value_chunked,
-    input  logic [SLOTS:0][2:0]    p3_value_flags,
+    input  logic [SLOTS:0][2:0]    p3_value_flags,    // invalid, duplicate, more than 15 digits
+    input  logic [SLOTS:0]         p3_value_fifteen,  // exactly 15 digits
 
     // PASS AT P4
-    output logic [47:0]            p4_count,
     output logic [SLOTS:0]         p4_item_valid,
     output logic [SLOTS:0][1:0]    p4_item_kind,
     output logic [SLOTS:0][15:0]   p4_item_keep,
@@ -29,6 +28,19 @@ module hdp_value_ext
     output logic [SLOTS:0][6:0]    p4_item_line,
     output logic [SLOTS:0][50:0]   p4_item_data
 );
+
+    // P3 OVERFLOW
+    // Fifteen digits overflow from 2^48 = 281474976710656 on
+    localparam logic [59:0] LIMIT_DIGITS = 60'h281474976710656;
+
+    logic [SLOTS:0][2:0] flags;
+
+    always_comb begin
+        for (int span = 0; span <= SLOTS; span++) begin
+            flags[span] = p3_value_flags[span];
+            if (p3_value_fifteen[span] && p3_give_buffer[59:0] >= LIMIT_DIGITS) flags[span][0] = 1'b1;
+        end
+    end
 
     // P3 DIGIT GROUPS
     logic [4:0][13:0] group;
@@ -44,8 +56,6 @@ module hdp_value_ext
 
     // P4 REGISTERS
     logic [4:0][13:0]     p4_group;
-    logic                 p4_hex;
-    logic [47:0]          p4_hex_value;
     logic [SLOTS:0]       p4_value_valid;
     logic [SLOTS:0][1:0]  p4_value_kind;
     logic [SLOTS:0][15:0] p4_value_keep;
@@ -64,15 +74,13 @@ module hdp_value_ext
 
     always_ff @(posedge p4_gated_clk) begin
         p4_group <= group;
-        p4_hex <= p3_give_hex;
-        p4_hex_value <= p3_give_buffer[47:0];
         p4_value_valid <= p3_value_valid;
         p4_value_kind <= p3_value_kind;
         p4_value_keep <= p3_value_keep;
         p4_value_last <= p3_value_last;
         p4_value_line <= p3_value_line;
         p4_value_chunked <= p3_value_chunked;
-        p4_value_flags <= p3_value_flags;
+        p4_value_flags <= flags;
     end
 
     // P4 CONVERSION
@@ -90,7 +98,6 @@ module hdp_value_ext
                 + 48'(p4_group[2]) * SCALE_8
                 + 48'(p4_group[1]) * SCALE_4
                 + 48'(p4_group[0]);
-        p4_count = p4_hex ? p4_hex_value : decimal;
     end
 
     // P4 ITEMS
