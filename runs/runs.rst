@@ -54,3 +54,12 @@ views are estimates.
      - n/a
      - n/a
      - 29 of 30 and 18 of 20 caught
+   * - `005 <005_line_level_front_end.rst>`_
+     - this commit
+     - placement
+     - -49.5
+     - -8,749
+     - +26.6
+     - not routed
+     - not routed
+     - 20,174 cells, 11,517 macros
