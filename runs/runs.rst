@@ -53,7 +53,7 @@ views are estimates.
      - n/a
      - n/a
      - n/a
-     - 29 of 30 and 18 of 20 caught
+     - 29 of 30 and 18 of 20 caught (second run)
    * - `005 <005_line_level_front_end.rst>`_
      - this commit
      - placement
