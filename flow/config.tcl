@@ -33,6 +33,8 @@ set pin_layers_vertical M5
 # PLACEMENT
 set place_density 0.62
 set setup_margin 20
+# Setup repair at placement may swap to SLVT only while the share is under this, well below the 32% cap.
+set slvt_share_limit 20
 
 # SCAN
 set core_chains 15

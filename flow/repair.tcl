@@ -19,11 +19,15 @@ repair_design -case_ports
 estimate_parasitics -placement
 
 # SETUP
-# Placement keeps the threshold voltage that synthesis chose, so that the SLVT cap on cell count is left for the
-# clock tree and routing stages.
+# Sizing keeps each cell's threshold voltage; a second pass may swap to SLVT on the paths that still fail, while
+# the share stays well under its cap, which the clock tree and routing stages need too.
 set_opt_config -keep_sizing_vt 1
 repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 estimate_parasitics -placement
+if {[slvt_share] < $slvt_share_limit} {
+  repair_timing -setup -setup_margin $setup_margin
+  estimate_parasitics -placement
+}
 puts [format "SLVT share after repair %.1f%%" [slvt_share]]
 
 # Setup repair can leave a few slews over the limit.
