@@ -55,7 +55,7 @@ views are estimates.
      - n/a
      - 29 of 30 and 18 of 20 caught (second run)
    * - `005 <005_line_level_front_end.rst>`_
-     - this commit
+     - 177899a
      - placement
      - -49.5
      - -8,749
@@ -63,3 +63,12 @@ views are estimates.
      - not routed
      - not routed
      - 20,174 cells, 11,517 macros
+   * - `006 <006_slvt_on_failing_paths.rst>`_
+     - this commit
+     - placement
+     - -38.3
+     - -340.5
+     - +27.1
+     - not routed
+     - not routed
+     - 20,439 cells, 11,517 macros
