@@ -102,7 +102,9 @@ module hdp_pass_scan
     logic        first_blank_off;
     logic        first_framing;
     logic [15:0] in_parse;
+    logic [15:0] lead_lf;         // first parsed LF, whatever the start state
     logic [15:0] first_lf;
+    logic        carried_first;
 
     always_comb begin
         header_name = start.phase == PH_HEADER && start.sub == LINE_NAME && !body_phase;
@@ -121,29 +123,37 @@ module hdp_pass_scan
         for (int lane = 0; lane < 16; lane++) begin
             in_parse[lane] = parse_from[lane] && scan.valid[lane];
         end
+        carried_first = header_name || header_value || start.phase == PH_TRAILER;
         for (int lane = 0; lane < 16; lane++) begin
-            first_line[lane] = in_parse[lane] && (header_name || header_value || start.phase == PH_TRAILER);
+            first_line[lane] = in_parse[lane] && carried_first;
+            lead_lf[lane] = in_parse[lane] && scan.lf[lane];
             for (int other_lane = 0; other_lane < lane; other_lane++) begin
-                if (in_parse[other_lane] && scan.lf[other_lane]) first_line[lane] = 1'b0;
+                if (in_parse[other_lane] && scan.lf[other_lane]) begin
+                    first_line[lane] = 1'b0;
+                    lead_lf[lane] = 1'b0;
+                end
             end
-            first_lf[lane] = first_line[lane] && scan.lf[lane];
+            first_lf[lane] = lead_lf[lane] && carried_first;
         end
     end
 
     // LANE STATES
-    // Each lane holds a table of 8 states, the identity except at a parsed LF; a prefix composes them.
+    // Each lane holds a table of 8 states, the identity except at a parsed LF; a prefix composes them. The table
+    // of the first parsed LF is left out of the prefix and applied to the start state alone, so that the start
+    // state enters after the prefix and not before it, which keeps the pass-to-pass loop short.
     logic [15:0][7:0][2:0] table_lane;
     logic [15:0]           blank_lane;
     logic [15:0]           framing_lane;
+    logic [15:0]           response_lane;
 
     always_comb begin
         for (int lane = 0; lane < 16; lane++) begin
             blank_lane[lane] = scan.blank[lane] && !(first_lf[lane] && first_blank_off);
             framing_lane[lane] = (first_lf[lane] && (header_name || header_value)) ? first_framing : scan.line_cl[lane];
+            response_lane[lane] = (lane < 15) ? scan.ht[(lane < 15) ? lane + 1 : 0] : 1'b0;
             for (int state = 0; state < 8; state++) begin
-                if (in_parse[lane] && scan.lf[lane]) begin
-                    table_lane[lane][state] = step(3'(state), blank_lane[lane], framing_lane[lane],
-                                                   (lane < 15) ? scan.ht[(lane < 15) ? lane + 1 : 0] : 1'b0);
+                if (in_parse[lane] && scan.lf[lane] && !lead_lf[lane]) begin
+                    table_lane[lane][state] = step(3'(state), scan.blank[lane], scan.line_cl[lane], response_lane[lane]);
                 end else begin
                     table_lane[lane][state] = 3'(state);
                 end
@@ -169,12 +179,31 @@ module hdp_pass_scan
         prefix = level;
     end
 
+    // STATE AFTER THE FIRST LF
+    logic       lead_blank;
+    logic       lead_framing;
+    logic       lead_response;
+    logic [2:0] lead_state;
+    logic [15:0] lead_seen;       // lanes at or after the first parsed LF
+
+    always_comb begin
+        lead_blank = |(lead_lf & blank_lane);
+        lead_framing = |(lead_lf & framing_lane);
+        lead_response = |(lead_lf & response_lane);
+        lead_state = step(initial_state, lead_blank, lead_framing, lead_response);
+        for (int lane = 0; lane < 16; lane++) begin
+            lead_seen[lane] = |(lead_lf & 16'((17'd2 << lane) - 17'd1));
+        end
+    end
+
     logic [15:0][2:0] state_after;
 
     always_comb begin
         for (int lane = 0; lane < 16; lane++) begin
-            state_after[lane] = prefix[lane][initial_state];
-            lane_state[lane] = (lane == 0) ? initial_state : prefix[(lane == 0) ? 0 : lane - 1][initial_state];
+            state_after[lane] = lead_seen[lane] ? prefix[lane][lead_state] : initial_state;
+        end
+        for (int lane = 0; lane < 16; lane++) begin
+            lane_state[lane] = (lane == 0) ? initial_state : state_after[(lane == 0) ? 0 : lane - 1];
         end
     end
 
