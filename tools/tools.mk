@@ -1,5 +1,6 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 

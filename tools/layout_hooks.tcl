@@ -1,0 +1,22 @@
+# STEPS OF THE LAYOUT TOOL
+# The flow calls these by name through tool_hook; a tool set without them leaves the steps out.
+
+proc hook_effort {} {
+  set_effort high
+}
+
+# Option of the tree builder beyond OpenROAD's: the skew bound leaves room for routing under the 80 ps target.
+proc hook_clock_tree_options {} {
+  return {-max_skew 60}
+}
+
+# Evens out the tree once the SRAM clock pins hang on it.
+proc hook_balance_clock_tree {} {
+  repair_clock_tree -max_skew 60
+}
+
+# Repair of setup, hold and limits on extracted wires, routing each round again.
+proc hook_routed_repair {setup_margin hold_margin route_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_args \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
