@@ -5,6 +5,7 @@ FLOW := build/flow
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 include tools/tools.mk
+include tools/netlist_sim.mk
 
 # A stage reruns when the content of a source changes, not its date: each source has a stamp under
 # build/content that is rewritten only when its hash differs.
@@ -22,9 +23,9 @@ export FLOW_OUT := $(FLOW)
 export SDC_FUNC := constraints/func.sdc
 export NETLIST := $(FLOW)/1_synth.v
 
-FLOW_SCRIPTS := flow/common.tcl flow/config.tcl
+FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: all synth floorplan place cts route final flow picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model signoff-function clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds flow clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model signoff-function clean-flow FORCE
 
 all: flow
 
@@ -87,19 +88,155 @@ $(FLOW)/6_final.v: export NETLIST_STAGE := 6_final
 $(FLOW)/6_final.v: $(FLOW)/6_final.odb $(call content,flow/netlist.tcl)
 	$(call run_layout,flow/netlist.tcl,$(FLOW)/logs/6_final_netlist.log)
 
+# GDS
+# The cells' layouts are merged into the routed DEF by the flow's KLayout script. The technology file is written
+# for this build, since its LEF paths count from the DEF's folder. The SRAM abstracts have no layout.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW)/klayout.lyt:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(KIT_LEFS) --reference-dir $(FLOW) > $(FLOW)/logs/klayout_tech.log 2>&1
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW)/6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW)/logs/6_gds.log; exit 1; }
+	@! grep -E 'ERROR|\[WARNING\].*(missing|not found)' $(FLOW)/logs/6_gds.log
+
+# PARASITICS
+$(FLOW)/6_final.spef: $(FLOW)/6_final.odb $(call content,flow/extract.tcl)
+	EXTRACT_DEF=$(FLOW)/6_final.def EXTRACT_SPEF=$@ openroad -no_init -exit flow/extract.tcl > $(FLOW)/logs/6_extract.log 2>&1 \
+		|| { tail -20 $(FLOW)/logs/6_extract.log; exit 1; }
+
+# CLOCK TREES AND LAYOUT FIGURES
+FINAL_DEF := $(FLOW)/6_final.def
+FINAL_SPEF := $(FLOW)/6_final.spef
+
+clock-tree-check: $(FLOW)/6_final.spef
+	python3 scripts/clock_tree_check.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --work $(FLOW)/clock_tree \
+		--report $(FLOW)/reports/clock_tree.txt
+
+# A missing SPEF must stop the check, and tightened limits must be refused with exit 1 and a line for each figure.
+clock-tree-check-fails: $(FLOW)/6_final.spef
+	@python3 scripts/clock_tree_check.py --def $(FINAL_DEF) --spef $(FLOW)/absent.spef --work $(FLOW)/clock_tree_bad \
+		--report $(FLOW)/clock_tree_bad.txt > $(FLOW)/clock_tree_bad.log; status=$$?; cat $(FLOW)/clock_tree_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'FAIL input missing: $(FLOW)/absent.spef' $(FLOW)/clock_tree_bad.log; then \
+		echo "the clock tree check refused a missing SPEF"; \
+	else echo "the clock tree check did not refuse a missing SPEF (exit $$status)"; exit 1; fi
+	@python3 scripts/clock_tree_check.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --work $(FLOW)/clock_tree_bad \
+		--report $(FLOW)/clock_tree_bad.txt --insertion-limit 10 --skew-limit 0 --slew-limit 5 \
+		> $(FLOW)/clock_tree_bad.log; status=$$?; cat $(FLOW)/clock_tree_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'MISS core_clk insertion delay at SS' $(FLOW)/clock_tree_bad.log \
+		&& grep -q 'MISS core_clk skew at SS' $(FLOW)/clock_tree_bad.log \
+		&& grep -q 'MISS clock slew at FF, shift' $(FLOW)/clock_tree_bad.log; then \
+		echo "the clock tree check refused the tightened limits"; \
+	else echo "the clock tree check did not refuse the tightened limits as expected (exit $$status)"; exit 1; fi
+
+layout-figures: $(FLOW)/6_final.odb
+	python3 scripts/layout_figures.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+		--report $(FLOW)/reports/layout_figures.txt
+
+# Tightened limits must be refused on both figures, and so must a DEF whose component count is wrong.
+layout-figures-fails: $(FLOW)/6_final.odb
+	@python3 scripts/layout_figures.py --def $(FINAL_DEF) --lef $(KIT_LEFS) \
+		--report $(FLOW)/layout_figures_bad.txt --slvt-limit 0 --hold-limit 0 > $(FLOW)/layout_figures_bad.log; \
+	status=$$?; cat $(FLOW)/layout_figures_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'MISS SLVT share' $(FLOW)/layout_figures_bad.log \
+		&& grep -q 'MISS hold-buffer area' $(FLOW)/layout_figures_bad.log; then \
+		echo "the layout figures refused the tightened limits"; \
+	else echo "the layout figures did not refuse the tightened limits as expected (exit $$status)"; exit 1; fi
+	@sed 's/^COMPONENTS [0-9]* ;/COMPONENTS 1 ;/' $(FINAL_DEF) > $(FLOW)/layout_figures_bad.def
+	@python3 scripts/layout_figures.py --def $(FLOW)/layout_figures_bad.def --lef $(KIT_LEFS) \
+		--report $(FLOW)/layout_figures_bad.txt > $(FLOW)/layout_figures_bad.log; status=$$?; \
+	cat $(FLOW)/layout_figures_bad.log; rm -f $(FLOW)/layout_figures_bad.def; \
+	if [ $$status -eq 1 ] && grep -q 'FAIL COMPONENTS announces 1 entries' $(FLOW)/layout_figures_bad.log; then \
+		echo "the layout figures refused a DEF with a wrong component count"; \
+	else echo "the layout figures did not refuse the wrong component count (exit $$status)"; exit 1; fi
+
+# NETLIST SIMULATION
+# These targets take a netlist that the flow has already written, the routed one by default, and build no stage.
+NETSIM := build/netsim
+SIM_NETLIST ?= $(FLOW)/6_final.v
+SIM_CHAINS ?= $(FLOW)/reports/scan_chains.txt
+SIM_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+SIM_MACROS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,tb/macros/$(macro).v)
+NETSIM_SCRIPT := python3 scripts/netlist_sim.py
+
+scan-shift:
+	$(NETSIM_SCRIPT) copy --netlist $(SIM_NETLIST) --out $(NETSIM)/scan/netlist.v
+	$(NETSIM_SCRIPT) chains --netlist $(NETSIM)/scan/netlist.v --chains $(SIM_CHAINS) --models $(SIM_CELLS) $(SIM_MACROS) \
+		--out $(NETSIM)/scan/chains.txt
+	@$(call run_scan_shift,$(NETSIM)/scan/netlist.v,$(NETSIM)/scan/chains.txt,$(NETSIM)/scan/scan_shift.log)
+
+# Chains 3 and 4 swapped at their inputs and chain 9 cut at its 1000th flip-flop: exactly these three must fail.
+scan-shift-fails:
+	$(NETSIM_SCRIPT) copy --netlist $(SIM_NETLIST) --out $(NETSIM)/scan_bad/netlist.v --models $(SIM_CELLS) $(SIM_MACROS) \
+		--swap-scan-in 3 4 --tie-si 9 1000
+	$(NETSIM_SCRIPT) chains --netlist $(NETSIM)/scan_bad/netlist.v --chains $(SIM_CHAINS) --models $(SIM_CELLS) $(SIM_MACROS) \
+		--out $(NETSIM)/scan_bad/chains.txt
+	@$(call run_scan_shift,$(NETSIM)/scan_bad/netlist.v,$(NETSIM)/scan_bad/chains.txt,$(NETSIM)/scan_bad/scan_shift.log); \
+	status=$$?; log=$(NETSIM)/scan_bad/scan_shift.log; \
+	if [ $$status -eq 1 ] && grep -q 'SCAN FAIL 3 of 16 chains' $$log && grep -q '^SCAN MISS chain 3:' $$log && \
+		grep -q '^SCAN MISS chain 4:' $$log && grep -q '^SCAN MISS chain 9:' $$log; then \
+		echo "the scan shift check refused the broken netlist"; \
+	else echo "the scan shift check did not refuse the broken netlist as expected (exit $$status)"; exit 1; fi
+
+reset-x:
+	$(NETSIM_SCRIPT) copy --netlist $(SIM_NETLIST) --out $(NETSIM)/reset/netlist.v
+	@echo "RTL"; $(call run_reset_x,$(RTL_FILES),$(NETSIM)/reset/rtl.log); rtl=$$?; \
+	echo "netlist $(SIM_NETLIST)"; $(call run_reset_x,$(NETSIM)/reset/netlist.v,$(NETSIM)/reset/netlist.log); netlist=$$?; \
+	[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]
+
+# The RTL with the reset of m_rec_tvalid removed must fail on that output.
+reset-x-fails:
+	$(NETSIM_SCRIPT) unreset --source rtl/hdp_record.sv --register m_rec_tvalid --out $(NETSIM)/reset_bad/hdp_record.sv
+	@$(call run_reset_x,$(patsubst rtl/hdp_record.sv,$(NETSIM)/reset_bad/hdp_record.sv,$(RTL_FILES)),$(NETSIM)/reset_bad/rtl.log); \
+	status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^RESET MISS m_rec_tvalid unknown' $(NETSIM)/reset_bad/rtl.log; then \
+		echo "the reset check refused the RTL without the reset of m_rec_tvalid"; \
+	else echo "the reset check did not refuse the RTL without the reset of m_rec_tvalid as expected (exit $$status)"; exit 1; fi
+
+# B0 SIZING
+# The B0 conditions timed on the routed A0 layout: how many instances they would touch, against the 4% budget.
+b0-sizing: $(FLOW)/6_final.spef
+	B0_DEF=$(FLOW)/6_final.def B0_SPEF=$(FLOW)/6_final.spef B0_RESULT=$(FLOW)/reports/b0_sizing.txt \
+		openroad -no_init -threads 8 -exit scripts/b0_sizing.tcl > $(FLOW)/logs/b0_sizing.log 2>&1 || { tail -20 $(FLOW)/logs/b0_sizing.log; exit 1; }
+	@cat $(FLOW)/reports/b0_sizing.txt
+
+# WHOLE SIGN-OFF
+# Every stage from a clean checkout to GDS, the sign-off command over both modes and all corners, and the
+# project's own checks. Each own check runs under scripts/own_check.sh, which honours the pending list.
+SIGNOFF_JOBS ?= 2
+signoff:
+	$(MAKE) final gds $(FLOW)/6_final.spef
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS); status=$$?; \
+	$(OWN) scan_shift $(MAKE) scan-shift || status=1; \
+	$(OWN) scan_shift_refuses $(MAKE) scan-shift-fails || status=1; \
+	$(OWN) reset_unknown $(MAKE) reset-x || status=1; \
+	$(OWN) reset_unknown_refuses $(MAKE) reset-x-fails || status=1; \
+	$(OWN) clock_tree_targets $(MAKE) clock-tree-check || status=1; \
+	$(OWN) clock_tree_refuses $(MAKE) clock-tree-check-fails || status=1; \
+	$(OWN) layout_figures $(MAKE) layout-figures || status=1; \
+	$(OWN) layout_figures_refuse $(MAKE) layout-figures-fails || status=1; \
+	$(OWN) b0_sizing $(MAKE) b0-sizing || status=1; \
+	exit $$status
+
 floorplan: $(FLOW)/2_1_floorplan.odb
 place: $(FLOW)/3_place.odb $(FLOW)/3_place.v
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_2_route.odb
 final: $(FLOW)/6_final.odb $(FLOW)/6_final.v
+gds: $(FLOW)/6_final.gds
 flow: place
 
 # PICTURE
-picture: doc/images/placed.png
+picture: doc/images/layout.png
 
-doc/images/placed.png: $(FLOW)/3_place.odb $(call content,flow/picture.tcl)
+doc/images/layout.png: $(FLOW)/6_final.odb $(call content,flow/picture.tcl)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/3_place.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$@ \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1 || { tail -20 $(FLOW)/logs/picture.log; exit 1; }
 
 # CHECKS

@@ -2,6 +2,15 @@ source [file join [file dirname [info script]] config.tcl]
 set out $::env(FLOW_OUT)
 set_thread_count $threads
 
+# TOOL HOOKS
+# Steps and options that only the installed layout tool has are kept with the tool set.
+source $::env(LAYOUT_HOOKS)
+
+proc tool_hook {name args} {
+  if {[info commands ::hook_$name] eq ""} { return {} }
+  return [::hook_$name {*}$args]
+}
+
 # With corners, the slow and fast Liberty are read into corners of those names.
 proc read_libraries {{corners {}}} {
   global platform flavours macro_masters
@@ -68,6 +77,7 @@ proc load_stage {name {corners {}}} {
   read_db $out/$name.odb
   read_constraints $::env(SDC_FUNC)
   set_wire_values
+  tool_hook effort
 }
 
 proc save_stage {name} {

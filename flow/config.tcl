@@ -32,7 +32,8 @@ set pin_layers_vertical M5
 
 # PLACEMENT
 set place_density 0.62
-set setup_margin 20
+# Sign-off reads the S1 loop about 40 ps slower than the router's own extraction (run 007), so repairs aim past it.
+set setup_margin 50
 # Setup repair at placement may swap to SLVT only while the share is under this, well below the 32% cap.
 set slvt_share_limit 20
 
@@ -42,10 +43,15 @@ set reg_chain 15
 
 # CLOCK TREE
 set corners {slow fast}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# The tree is built of large SLVT buffers, to keep the insertion delay from the south-west corner under 350 ps
+# (run 007: 317 ps at the tree's own estimate, against 350 with BUFx4 to BUFx12).
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+# Two stages: with one, the SRAMs were clocked 40 ps before the registers beside them (run 008).
+set sram_clock_buffers {BUFx4_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_wire_layer M5
-set hold_margin 10
+set hold_margin 3
 
 # ROUTING
 set global_route_adjustment 0.25
+set setup_margin_routed 50

@@ -6,7 +6,14 @@ read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # FILL
-filler_placement [lmap size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { expr {"${size}_ASAP7_75t_L"} }]
+# Rows next to SLVT cells take SLVT fillers.
+set fillers {}
+foreach vt $flavours {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 require_supplies
 check_placement -verbose
@@ -20,3 +27,4 @@ save_stage 6_final
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_timing_reports 6_final
 write_cell_summary 6_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/6_final_limits.rpt
