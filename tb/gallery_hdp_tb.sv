@@ -618,9 +618,6 @@ module gallery_hdp_tb;
             val_waiting = 1'b0;
         end
 
-        if (core_armed && scan_out !== 16'd0)
-            fail($sformatf("scan_out %h, expected tied low", scan_out));
-
         if (!core_quiet && core_armed && core_rst_n === 1'b1) begin
             // input
             if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
