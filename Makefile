@@ -236,8 +236,9 @@ picture: doc/images/layout.png
 
 doc/images/layout.png: $(FLOW)/6_final.odb $(call content,flow/picture.tcl)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$(FLOW)/layout_full.png \
 		openroad -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1 || { tail -20 $(FLOW)/logs/picture.log; exit 1; }
+	convert $(FLOW)/layout_full.png -resize 900x -colors 128 $@
 
 # CHECKS
 early: $(FLOW)/3_place.odb
