@@ -386,7 +386,8 @@ Scan
 All flip-flops are scan flip-flops in 16 chains: chains 0 to 14 on ``core_clk``
 and chain 15 on ``reg_clk``, from ``scan_in[i]`` to ``scan_out[i]``. In the RTL
 ``scan_out`` is tied low and the chains are stitched after placement. The first
-stage of each synchronizer ends no chain.
+stage of each synchronizer ends no chain. ``scan_en`` and ``scan_mode`` enter
+through a port buffer each, and design-rule repair builds their buffer trees.
 
 Floorplan
 ---------
@@ -424,8 +425,11 @@ M1 and M2 follow the rails. M5 (vertical) and M6 (horizontal) straps at a
 5.4 um pitch cross cells and macros, whose M4 rails join the M5 straps. Sparse
 M7 straps carry the vias to an M8 and M9 mesh at a 21.6 um pitch, whose M9
 straps are the block's supply pins. Signal and clock routing stays on M1 to M7.
-For IR drop, sign-off feeds each rail at M9 points on a regular pitch that
-stands for the parent's bumps (not set yet), never over every strap.
+For IR drop, sign-off feeds each rail at M9 points that stand for the parent's
+bumps: every second M9 strap of a rail (43.2 um apart), every 43.2 um along it,
+with the VSS rows half a pitch from the VDD rows. That gives 20 points a rail
+on the 298 x 199 um die. ``scripts/power_sources.py`` writes them from the
+routed DEF into ``signoff/gallery_hdp.toml``.
 
 Clocking
 --------
@@ -434,3 +438,58 @@ Clocking
 cross only in the register bridge and the reset synchronizers. Clock gates
 (``hdp_clock_gate``) enable the pipeline registers of each stage, the FIFOs and
 the loader registers. In scan shift both clocks run at 10 ns.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the south-west corner and reaches 31,500 sinks. The
+tree builder starts with a BUFx24 root and builds a balanced tree of SLVT
+BUFx8 to BUFx24 buffers, with 60 ps of skew allowed to the tree so that
+routing keeps it under the 80 ps target. The clock gates stay where the
+builder puts them, and their branches are balanced against the free ones. The
+tree's wires are estimated on M5 and routed on M4 to M7.
+
+The SRAM clock pins are taken off before the tree is built. Each one then gets
+a BUFx12 of its own beside the nearest leaf buffer of the ungated tree, fed
+from the net that feeds that leaf. The SRAMs are then clocked with the
+registers around them and never behind a clock gate. Left to the builder,
+they were clocked about 150 ps before the registers, and hung on a leaf net
+they were 250 ps late, which took about 20,000 hold buffers.
+
+``reg_clk`` gets a three-level tree in the register block.
+
+The router's extraction leaves out the via resistance, so its clock arrivals
+read about a third below sign-off's. The clock-tree figures of the project's
+own check come from an OpenROAD extraction of the final DEF with the kit's via
+resistance (``flow/extract.tcl``).
+
+Netlist simulation
+------------------
+
+We simulate the layout netlist in four states with the kit's cell models, each
+cell on its regular-Vt model, and our own SRAM models. Fill, decap and tap
+cells are left out of the simulation copy. Neither run has timing.
+
+Scan shift
+   With ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns, every
+   chain takes a pattern of its own: 64 ones, 64 zeros, ``01100101`` twice,
+   the chain number in eight bits and a pseudo-random fill, the chain length
+   plus 200 bits in all. Each bit must leave ``scan_out[i]`` after as many
+   cycles as the chain report gives for the chain. The polarity is found by
+   following the chain back from its output through the netlist. Every scan
+   flip-flop inverts, as it has only QN, and so does every inverter on the way.
+Reset from unknown
+   From an all-X start both resets are held for four rising edges of each
+   clock. We then idle 300 core cycles, read ``ID``, ``STATUS`` and an unmapped
+   address, send two requests of 11 beats in all and read ``BEATS``. From the
+   release on, the handshake outputs ``s_axis_tready``, ``m_rec_tvalid``,
+   ``m_val_tvalid`` and ``reg_ack`` must never be X or Z. Sideband and data
+   qualify a transfer, so ``m_rec_tkeep``, ``m_val_tlast``, ``m_val_tkeep``,
+   ``m_val_tuser``, ``m_val_tid``, ``reg_err``, ``reg_rdata`` and the data in
+   kept lanes must be known while their valid or acknowledge is high. The
+   check runs on the RTL and on the netlist.
+
+Each check must refuse a broken copy. The scan check gets a netlist with
+``scan_in[3]`` and ``scan_in[4]`` swapped and the SI of the 1000th flip-flop of
+chain 9 tied low, and exactly chains 3, 4 and 9 must fail. The reset check
+gets an RTL copy in which ``m_rec_tvalid`` has lost its reset.
