@@ -54,29 +54,37 @@ foreach inst [$block getInsts] {
 if {$instances == 0} { error "no instances in $def_file" }
 
 # A0 FIGURES
-set a0_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set a0_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+proc worst {side corner} {
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} { error "no timed path at the $corner corner" }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set a0_hold [worst min fast]
+set a0_setup [worst max slow]
 
 # B0 CONDITIONS
 set_clock_uncertainty -hold 10 [all_clocks]
 set_max_transition 90 [current_design]
 
 set hold_ends [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
-set b0_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set b0_hold [worst min fast]
 
 set drivers {}
 set slew_pins 0
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} continue
+with_output_to_variable violators { report_check_types -max_slew -violators -corner slow }
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [get_property $net is_clock] eq "1"} continue
-  set slew [sta::time_sta_ui [get_property $pin slew_max]]
-  if {$slew <= 90} continue
+  # Clock nets keep their own 60 ps limit in both steppings, so the tree's nets are left out here.
+  if {$net eq "" || [[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} continue
   incr slew_pins
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     lappend drivers [get_full_name [get_cells -of_objects $driver]]
   }
 }
+if {![string match "*max slew*" $violators] && $slew_pins} { error "unexpected slew report" }
 set drivers [lsort -unique $drivers]
 
 set touched [expr {$hold_ends + [llength $drivers]}]
