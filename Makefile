@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: all synth floorplan place cts route final gds flow clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model signoff-function clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds flow clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model signoff-function clean-flow FORCE
 
 all: flow
 
@@ -205,6 +205,14 @@ b0-sizing: $(FLOW)/6_final.spef
 		openroad -no_init -threads 8 -exit scripts/b0_sizing.tcl > $(FLOW)/logs/b0_sizing.log 2>&1 || { tail -20 $(FLOW)/logs/b0_sizing.log; exit 1; }
 	@cat $(FLOW)/reports/b0_sizing.txt
 
+# A budget of 0.01% must be refused.
+b0-sizing-fails: $(FLOW)/6_final.spef
+	@B0_BUDGET_PCT=0.01 B0_DEF=$(FLOW)/6_final.def B0_SPEF=$(FLOW)/6_final.spef B0_RESULT=$(FLOW)/b0_sizing_bad.txt \
+		openroad -no_init -threads 8 -exit scripts/b0_sizing.tcl > $(FLOW)/logs/b0_sizing_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'MISS B0 touches' $(FLOW)/logs/b0_sizing_bad.log; then \
+		echo "the B0 sizing refused a budget of 0.01%"; \
+	else echo "the B0 sizing did not refuse a budget of 0.01% (exit $$status)"; exit 1; fi
+
 # WHOLE SIGN-OFF
 # Every stage from a clean checkout to GDS, the sign-off command over both modes and all corners, and the
 # project's own checks. Each own check runs under scripts/own_check.sh, which honours the pending list.
@@ -221,6 +229,7 @@ signoff:
 	$(OWN) layout_figures $(MAKE) layout-figures || status=1; \
 	$(OWN) layout_figures_refuse $(MAKE) layout-figures-fails || status=1; \
 	$(OWN) b0_sizing $(MAKE) b0-sizing || status=1; \
+	$(OWN) b0_sizing_refuses $(MAKE) b0-sizing-fails || status=1; \
 	exit $$status
 
 floorplan: $(FLOW)/2_1_floorplan.odb

@@ -97,7 +97,11 @@ puts $report "b0_hold_ends $hold_ends"
 puts $report "b0_slew_pins $slew_pins"
 puts $report "b0_slew_drivers [llength $drivers]"
 puts $report "b0_touched_at_least $touched"
-puts $report [format "b0_budget_instances %d" [expr {int(0.04 * $instances)}]]
+set budget_pct [expr {[info exists ::env(B0_BUDGET_PCT)] ? $::env(B0_BUDGET_PCT) : 4.0}]
+puts $report [format "b0_budget_instances %d" [expr {int($budget_pct / 100.0 * $instances)}]]
 puts $report [format "b0_touched_pct %.2f" [expr {100.0 * $touched / $instances}]]
 close $report
 puts "wrote $result_file"
+if {100.0 * $touched / $instances > $budget_pct} {
+  error [format "MISS B0 touches %d instances, %.2f%% against %.2f%%" $touched [expr {100.0 * $touched / $instances}] $budget_pct]
+}
