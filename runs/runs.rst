@@ -64,7 +64,7 @@ views are estimates.
      - not routed
      - 20,174 cells, 11,517 macros
    * - `006 <006_slvt_on_failing_paths.rst>`_
-     - this commit
+     - db823d1
      - placement
      - -38.3
      - -340.5
@@ -72,3 +72,21 @@ views are estimates.
      - not routed
      - not routed
      - 20,439 cells, 11,517 macros
+   * - `007 <007_first_routed_layouts.rst>`_
+     - 7d1fe4e
+     - GDS, sign-off timing
+     - -0.6 (sign-off)
+     - n/a
+     - +3.1 (sign-off, FF)
+     - none
+     - 0 (router)
+     - 21,935 cells, 11,517 macros
+   * - `008 <008_whole_signoff.rst>`_
+     - e76a794
+     - GDS, whole sign-off run
+     - -11.8 (sign-off)
+     - -55.4 (sign-off, 11 ends)
+     - +6.2 (sign-off, FF)
+     - none
+     - 0 router; deck passes (stock rules only)
+     - 22,012 cells, 11,517 macros
