@@ -427,9 +427,9 @@ M7 straps carry the vias to an M8 and M9 mesh at a 21.6 um pitch, whose M9
 straps are the block's supply pins. Signal and clock routing stays on M1 to M7.
 For IR drop, sign-off feeds each rail at M9 points that stand for the parent's
 bumps: every second M9 strap of a rail (43.2 um apart), every 43.2 um along it,
-with the VSS rows half a pitch from the VDD rows. That gives 20 points a rail
-on the 298 x 199 um die. ``scripts/power_sources.py`` writes them from the
-routed DEF into ``signoff/gallery_hdp.toml``.
+with the VSS rows half a pitch from the VDD rows. That gives 35 points on VDD
+and 28 on VSS on the 298 x 199 um die. ``scripts/power_sources.py`` writes them
+from the routed DEF into ``signoff/gallery_hdp.toml``.
 
 Clocking
 --------
