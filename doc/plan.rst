@@ -452,9 +452,9 @@ tree's wires are estimated on M5 and routed on M4 to M7.
 The SRAM clock pins are taken off before the tree is built. Each one then gets
 a BUFx12 of its own beside the nearest leaf buffer of the ungated tree, fed
 from the net that feeds that leaf. The SRAMs are then clocked with the
-registers around them and never behind a clock gate. Left to the builder,
-they were clocked about 150 ps before the registers, and hung on a leaf net
-they were 250 ps late, which took about 20,000 hold buffers.
+registers around them and never behind a clock gate. Hung directly on a leaf
+net of four SRAMs, they were clocked about 260 ps after the registers, which
+took about 20,000 hold buffers (run 007).
 
 ``reg_clk`` gets a three-level tree in the register block.
 
