@@ -7,6 +7,22 @@ from what they showed. The layouts are from commit 338f77b (first pass) and
 commit 7d1fe4e (second pass) with the flow changes of this run, before they
 were committed.
 
+Clock tree of the first script
+------------------------------
+
+The clock tree script of the previous runs hung each SRAM clock pin on the
+leaf net of its nearest flip-flop. On the placement of run 006 the four
+name-store SRAMs ended on one leaf net driven by a BUFx4:
+
+::
+
+  611.66 source latency u_name_store.gen_macro[0].u_store.u_macro/clk ^
+ -348.42 target latency u_name_store.gen_macro[0].u_store.rdata[103]$_DFF_P_/CLK ^
+
+Hold repair then inserted 22,698 buffers, and setup missed by 54.8 ps at the
+clock gate of S0, whose clock arrived 124 ps before its registers' and whose
+enable setup is 88 ps.
+
 First pass: the layout tool's sign-off aim
 ------------------------------------------
 
