@@ -41,6 +41,9 @@ sdc            pass
 constrained    pass
 exceptions     pass
 gatesim        fail on the routed netlist only, for the reason of power
+goals          pass
+record         error: ``runs/signoff.csv`` had no row yet; it was written
+               afterwards by ``--record`` runs of size, placement and slack
 =============  ===============================================================
 
 Rows that the run found passing (electrical, clocks, routing, drc, lvs) were
