@@ -38,7 +38,10 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_rtl -top $top {*}$parameters {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+# The highest effort: at the default one the estimate missed the clock by 32 ps (FLOW-044) and the routed
+# layout by 26.5 ps at sign-off; at this one the estimate meets it and the layout's setup closes (run 017).
+# Synthesis then takes about ten minutes in place of three.
+synthesize -effort max -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
