@@ -162,3 +162,12 @@ views are estimates.
      - none
      - 0 router
      - 606 instances touched (0.54%)
+   * - `017 <017_synthesis_effort.rst>`_
+     - 4ee2676
+     - GDS, sign-off of slack on A0 and B0
+     - +4.0 (sign-off); B0 +2.8
+     - 0
+     - +9.1 (sign-off); B0 +4.1 (10 ps)
+     - none
+     - 0 router
+     - 17,799 um2 of cells, 106,215 cells

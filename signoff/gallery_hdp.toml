@@ -14,8 +14,8 @@ gds = "$flow/6_final.gds"
 [power]
 # The parent feeds the M9 mesh from bumps on a 43.2 um pitch a rail; these points stand for them.
 # Written by scripts/power_sources.py from the M9 straps of the routed DEF: each rail's bumps on a 43.2 um square lattice centred on the die, the two rails half a pitch apart in x and y, each bump at the nearest point of its rail's straps.
-sources.VDD = [["M9", 3.160, 41.040], ["M9", 46.360, 41.040], ["M9", 89.560, 41.040], ["M9", 132.760, 41.040], ["M9", 175.960, 41.040], ["M9", 219.160, 41.040], ["M9", 262.360, 41.040], ["M9", 3.160, 84.240], ["M9", 46.360, 84.240], ["M9", 89.560, 84.240], ["M9", 132.760, 84.240], ["M9", 175.960, 84.240], ["M9", 219.160, 84.240], ["M9", 262.360, 84.240], ["M9", 3.160, 127.440], ["M9", 46.360, 127.440], ["M9", 89.560, 127.440], ["M9", 132.760, 127.440], ["M9", 175.960, 127.440], ["M9", 219.160, 127.440], ["M9", 262.360, 127.440], ["M9", 3.160, 170.640], ["M9", 46.360, 170.640], ["M9", 89.560, 170.640], ["M9", 132.760, 170.640], ["M9", 175.960, 170.640], ["M9", 219.160, 170.640], ["M9", 262.360, 170.640]]
-sources.VSS = [["M9", 22.060, 19.440], ["M9", 65.260, 19.440], ["M9", 108.460, 19.440], ["M9", 151.660, 19.440], ["M9", 194.860, 19.440], ["M9", 238.060, 19.440], ["M9", 275.860, 19.440], ["M9", 22.060, 62.640], ["M9", 65.260, 62.640], ["M9", 108.460, 62.640], ["M9", 151.660, 62.640], ["M9", 194.860, 62.640], ["M9", 238.060, 62.640], ["M9", 275.860, 62.640], ["M9", 22.060, 105.840], ["M9", 65.260, 105.840], ["M9", 108.460, 105.840], ["M9", 151.660, 105.840], ["M9", 194.860, 105.840], ["M9", 238.060, 105.840], ["M9", 275.860, 105.840], ["M9", 22.060, 149.040], ["M9", 65.260, 149.040], ["M9", 108.460, 149.040], ["M9", 151.660, 149.040], ["M9", 194.860, 149.040], ["M9", 238.060, 149.040], ["M9", 275.860, 149.040]]
+sources.VDD = [["M9", 3.160, 39.960], ["M9", 40.960, 39.960], ["M9", 84.160, 39.960], ["M9", 127.360, 39.960], ["M9", 170.560, 39.960], ["M9", 213.760, 39.960], ["M9", 256.960, 39.960], ["M9", 3.160, 83.160], ["M9", 40.960, 83.160], ["M9", 84.160, 83.160], ["M9", 127.360, 83.160], ["M9", 170.560, 83.160], ["M9", 213.760, 83.160], ["M9", 256.960, 83.160], ["M9", 3.160, 126.360], ["M9", 40.960, 126.360], ["M9", 84.160, 126.360], ["M9", 127.360, 126.360], ["M9", 170.560, 126.360], ["M9", 213.760, 126.360], ["M9", 256.960, 126.360], ["M9", 3.160, 169.560], ["M9", 40.960, 169.560], ["M9", 84.160, 169.560], ["M9", 127.360, 169.560], ["M9", 170.560, 169.560], ["M9", 213.760, 169.560], ["M9", 256.960, 169.560]]
+sources.VSS = [["M9", 22.060, 18.360], ["M9", 65.260, 18.360], ["M9", 108.460, 18.360], ["M9", 151.660, 18.360], ["M9", 194.860, 18.360], ["M9", 238.060, 18.360], ["M9", 275.860, 18.360], ["M9", 22.060, 61.560], ["M9", 65.260, 61.560], ["M9", 108.460, 61.560], ["M9", 151.660, 61.560], ["M9", 194.860, 61.560], ["M9", 238.060, 61.560], ["M9", 275.860, 61.560], ["M9", 22.060, 104.760], ["M9", 65.260, 104.760], ["M9", 108.460, 104.760], ["M9", 151.660, 104.760], ["M9", 194.860, 104.760], ["M9", 238.060, 104.760], ["M9", 275.860, 104.760], ["M9", 22.060, 147.960], ["M9", 65.260, 147.960], ["M9", 108.460, 147.960], ["M9", 151.660, 147.960], ["M9", 194.860, 147.960], ["M9", 238.060, 147.960], ["M9", 275.860, 147.960]]
 
 [[mode]]
 name = "func"
