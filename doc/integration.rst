@@ -6,37 +6,37 @@ revisions. A0 is the block as closed. B0 is A0 with a hold and transition ECO
 for the revised aging guidance (10 ps hold uncertainty, 90 ps maximum data
 transition); it keeps A0's outline, pins, clock tree and SRAMs. Both have the
 ports, registers and behaviour of the Gallery-HDP interface. Figures are from
-run 015 (A0, the frozen RTL at 4eaf385) and run 016 (B0) unless a row names
-another run. Every figure on a path through an SRAM rests on the typical-only
+the release 1.0 layouts of run 018 (A0 and B0 of the frozen RTL at 4eaf385,
+synthesized at the highest effort) unless a row names another run. Every figure on a path through an SRAM rests on the typical-only
 SRAM views and is an estimate.
 
 Outline and pins
 ----------------
 
 ==============  ===================================================
-die             282.96 x 190.08 um, origin at the south-west corner
-core            278.64 x 185.76 um, 2.16 um inside the die
+die             280.80 x 187.92 um, origin at the south-west corner
+core            276.48 x 183.60 um, 2.16 um inside the die
 routing layers  M1 to M7 for signals and clocks
 supply layers   M8 and M9, the block's supply pins on M9
 ==============  ===================================================
 
 Signal pins are on M4 on the west and east edges and on M5 on the south edge.
-No pin is on the north edge. Places are the pin centres in run 015.
+No pin is on the north edge. Places are the pin centres in run 018.
 
 ====================================  =====  =====  ===================
 ports                                 edge   layer  place (um)
 ====================================  =====  =====  ===================
 ``core_clk``                          south  M5     x = 3.2
-``core_rst_n``                        west   M4     y = 3.3
-``s_axis_tdata``, ``s_axis_tkeep``    west   M4     y = 48.4 to 62.7
-``s_axis_tid``, ``s_axis_tlast``      west   M4     y = 70.6 to 73.4
-``s_axis_tvalid``, ``s_axis_tready``  west   M4     y = 78.5 to 78.6
-``m_rec_*``                           east   M4     y = 7.4 to 39.7
-``m_val_*``                           east   M4     y = 48.7 to 128.2
-``reg_*``, ``reg_clk``                south  M5     x = 134.4 to 142.6
-``scan_en``, ``scan_mode``            south  M5     x = 154.2 and 142.7
-``scan_out``                          south  M5     x = 144.3 to 146.9
-``scan_in``                           south  M5     x = 277.7 to 279.8
+``core_rst_n``                        west   M4     y = 75.5
+``s_axis_tdata``, ``s_axis_tkeep``    west   M4     y = 47.2 to 67.3
+``s_axis_tid``, ``s_axis_tlast``      west   M4     y = 82.3 to 87.3
+``s_axis_tvalid``, ``s_axis_tready``  west   M4     y = 87.2 to 87.4
+``m_rec_*``                           east   M4     y = 78.0 to 97.4
+``m_val_*``                           east   M4     y = 20.1 to 114.7
+``reg_*``, ``reg_clk``                south  M5     x = 132.2 to 140.4
+``scan_en``, ``scan_mode``            south  M5     x = 154.2 and 140.5
+``scan_out``                          south  M5     x = 159.4 to 163.1
+``scan_in``                           south  M5     x = 275.5 to 277.5
 ====================================  =====  =====  ===================
 
 Clocks
@@ -51,15 +51,16 @@ the routed layout, with the kit's via resistance):
 ========  ======  ========  ========  ========
 clock     corner  earliest  mean      latest
 ========  ======  ========  ========  ========
-core_clk  SS      285.2 ps  305.3 ps  335.2 ps
-core_clk  TT      226.1 ps  242.8 ps  263.6 ps
-core_clk  FF      195.0 ps  210.1 ps  228.8 ps
-reg_clk   SS      107.8 ps  108.9 ps  109.5 ps
-reg_clk   TT      85.5 ps   86.9 ps   87.7 ps
-reg_clk   FF      73.8 ps   75.5 ps   76.4 ps
+core_clk  SS      263.2 ps  295.3 ps  313.2 ps
+core_clk  TT      206.6 ps  233.4 ps  246.7 ps
+core_clk  FF      176.4 ps  201.1 ps  212.5 ps
+reg_clk   SS      92.8 ps   93.8 ps   94.5 ps
+reg_clk   TT      73.1 ps   74.0 ps   74.6 ps
+reg_clk   FF      62.5 ps   63.4 ps   64.2 ps
 ========  ======  ========  ========  ========
 
-The latest ``core_clk`` sink is the flow-state SRAM's write clock. The two
+The earliest ``core_clk`` sink is the clock pin of dictionary bank 0; the latest is a
+flow-state register. The two
 clocks are asynchronous. Every crossing enters a two-flop synchronizer or a
 register held stable by a synchronized handshake, and the constraints bound
 each crossing to one period of the capturing clock, so the parent needs no
@@ -139,14 +140,16 @@ from the VDD one in x and y (28 points a rail on this die).
 =====================  ===================  =======================
 figure                 value                source
 =====================  ===================  =======================
-power at TT, workload  119.7 mW (estimate)  sign-off power, run 015
-static IR drop, VDD    1.46% (10.2 mV)      sign-off ir, run 015
-static IR drop, VSS    2.44% (17.1 mV)      sign-off ir, run 015
+power at TT, workload  119.8 mW (estimate)  sign-off power, run 018
+static IR drop, VDD    1.96% (13.7 mV)      sign-off ir, run 018
+static IR drop, VSS    2.68% (18.8 mV)      sign-off ir, run 018
 =====================  ===================  =======================
 
 The drop is the block's own, with ideal supplies at the bump points. The
 parent's drop down to those points adds to it, so the parent's share of the
-3% budget is what the block leaves (about 0.5% on VSS). The SRAM powers are
+3% budget is what the block leaves (about 0.3% on VSS). The worst point of
+both rails is by the north edge, at the clock buffer of an SRAM, about 40 um
+from the nearest VSS point. The SRAM powers are
 the specification's estimates (4, 7 and 2 mW a macro).
 
 SRAM views
@@ -188,9 +191,7 @@ cell, one corner a session.
 Open items
 ----------
 
-- Setup at SS in the functional mode misses by 26.5 ps in A0 (run 015) and
-  by a similar figure in B0, on the S1 loop. The block runs at TT and FF, and
-  the miss stands in the block's pending list.
-- Release 1.0 has not been cut, so these views come from the working layouts
-  of runs 015 and 016.
+- None of the sign-off: A0 and B0 give ``SIGNOFF PASS`` in the release run
+  (run 018), and the block's pending list is empty. Setup at SS has 4.0 ps to
+  spare in A0 and 2.8 ps in B0, on the S1 loop; a re-layout can lose it.
 - The SRAM views are typical only (above).

@@ -33,7 +33,8 @@ Size
 The size follows ``SLOTS``, and 1 is the value in the accepted range whose
 synthesis comes nearest the planned size. Synthesis gave 100,538 cells at
 ``SLOTS`` = 2 and 88,967 at 1 (run 014), and the frozen RTL gives 85,615 cells
-with 26,479 registers. The planned 50,000 placed cells could not hold at any
+with 26,479 registers (81,958 at the highest synthesis effort of release 1.0,
+run 018). The planned 50,000 placed cells could not hold at any
 ``SLOTS``, because the registers alone are over half of it:
 
 =====================================  =========  ============================
@@ -518,7 +519,9 @@ Floorplan
 
 The outline is a 1.5:1 rectangle with its long edges north and south. The core
 is sized from the synthesis of the frozen RTL at a starting utilization of 53%:
-15,888 um2 of cells and 11,517 um2 of macros give a core of 278.64 x 185.76 um.
+15,888 um2 of cells and 11,517 um2 of macros gave a core of 278.64 x 185.76 um at
+the freeze, and the synthesis of release 1.0 (run 018) gives 276.48 x 183.60 um
+(die 280.80 x 187.92 um).
 The core sits 2.16 um inside the die, and every macro place is a multiple of
 2.16 um from the core's corner, a common multiple of the row height and the M4
 and M5 pitches, so that macro pins land on tracks.
@@ -575,8 +578,9 @@ For IR drop, sign-off feeds each rail at M9 points that stand for the parent's
 bumps. Each rail's bumps lie on a 43.2 um square lattice centred on the die,
 with the VSS lattice half a pitch from the VDD lattice in x and in y, and each
 bump feeds the nearest point of its rail's M9 straps. The two rails therefore
-get the same number of points, 28 each on the 283 x 190 um die of the frozen
-RTL (35 each on the earlier 298 x 199 um die).
+get the same number of points, 28 each on the 281 x 188 um die of release 1.0
+and on the 283 x 190 um die of the freeze (35 each on the earlier 298 x 199 um
+die).
 ``scripts/power_sources.py --update`` writes them from the routed DEF into
 ``signoff/gallery_hdp.toml``. The specification allows 3% of the supply on each
 rail, and the grid is sized for 2.5%.

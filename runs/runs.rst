@@ -171,3 +171,13 @@ views are estimates.
      - none
      - 0 router
      - 17,799 um2 of cells, 106,215 cells
+   * - `018 <018_release.rst>`_
+     - c9cdcdc
+     - release 1.0: make signoff from a clean checkout, SIGNOFF PASS on A0
+       and B0
+     - +4.0 (sign-off); B0 +2.8
+     - 0
+     - +9.1 (sign-off, FF); B0 +4.1 (10 ps)
+     - none
+     - 0 (deck: stock classes only)
+     - 17,858 um2 of cells, 11,517 macros; B0 0.33% touched
