@@ -88,7 +88,12 @@ load_ff = 4
 figure = "bench_stream_gbps"
 min = 140.8
 
-# Outline at 53% starting utilization, 1.5:1, at RTL freeze
+# Outline of release 1.0: 280.80 x 187.92 um, from the frozen RTL at 53% starting utilization and 1.5:1
 [[goal]]
 figure = "die_area_um2"
-max = 59235
+max = 52768
+
+# Power at TT on the workload, from release 1.1
+[[goal]]
+figure = "power_mw"
+max = 90
