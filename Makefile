@@ -378,14 +378,16 @@ handoff-fails:
 # modes and all corners, and the project's own checks. Each own check runs under scripts/own_check.sh, which
 # honours the pending list.
 SIGNOFF_JOBS ?= 2
-# SIGNOFF_RECORD=--record writes the runs' main figures into runs/signoff.csv, for a release run.
+# SIGNOFF_RECORD=--record writes the runs' main figures into runs/signoff.csv, and SIGNOFF_RELEASE=--release applies
+# the release bars, under which an open item fails. A release run takes both.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 SIGNOFF_B0_CONFIG := signoff/$(TOP)_b0.toml
 signoff:
 	$(MAKE) final gds $(FLOW)/6_final.spef power-sources
 	$(MAKE) b0
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); status=$$?; \
-	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE); status=$$?; \
+	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
 	$(OWN) scan_shift $(MAKE) scan-shift || status=1; \
 	$(OWN) scan_shift_refuses $(MAKE) scan-shift-fails || status=1; \
 	$(OWN) reset_unknown $(MAKE) reset-x || status=1; \
