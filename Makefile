@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model signoff-function clean-flow FORCE
+.PHONY: power-groups power-groups-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model signoff-function clean-flow FORCE
 
 all: flow
 
@@ -218,6 +218,48 @@ b0-sizing-fails: $(FLOW)/6_final.spef
 power-sources: $(FLOW)/6_final.odb
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --update $(SIGNOFF_CONFIG)
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --update $(SIGNOFF_B0_CONFIG)
+
+# POWER BY GROUP
+# Sign-off's power check of a run, split into the SRAM clock pins, the rest of the SRAMs, the fixed macro figures,
+# registers, clock tree, clock gates and other logic, with each SRAM clock pin's enable duty from the activity.
+# POWER_DIR=build/signoff/$(TOP)_b0/power reads B0.
+POWER_DIR ?= build/signoff/$(TOP)/power
+POWER_RUN = $(POWER_DIR)/..
+POWER_GROUPS := python3 scripts/power_groups.py --limits signoff/$(TOP).limits.toml
+POWER_BAD := build/power_groups_bad
+
+power-groups:
+	$(POWER_GROUPS) --power $(POWER_DIR)
+
+# Three bad inputs made from the run's own, each to be refused with exit 1: instances.tsv ending inside a line, a
+# report whose total is 1 mW higher, and a missing netlist.
+power-groups-fails:
+	@test -f $(POWER_DIR)/instances.tsv || { echo "FAIL input missing: $(POWER_DIR)/instances.tsv"; exit 1; }
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/power
+	@for file in $(POWER_DIR)/mode.sdc $(POWER_DIR)/macro*.lib; do ln -s $$(realpath $$file) $(POWER_BAD)/power/; done
+	@lines=$$(wc -l < $(POWER_DIR)/instances.tsv); cut=$$((lines / 2 + 1)); \
+	head -n $$((cut - 1)) $(POWER_DIR)/instances.tsv > $(POWER_BAD)/power/instances.tsv; \
+	sed -n "$${cut}p" $(POWER_DIR)/instances.tsv | cut -f1-3 >> $(POWER_BAD)/power/instances.tsv; \
+	$(POWER_GROUPS) --power $(POWER_BAD)/power --netlist $(POWER_RUN)/layout/final.v \
+		--activity $(POWER_RUN)/activity/activity.tcl --report $(POWER_RUN)/report.json > $(POWER_BAD)/cut.log; \
+	status=$$?; cat $(POWER_BAD)/cut.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL instances.tsv line $$cut: unparsed" $(POWER_BAD)/cut.log; then \
+		echo "the power groups refused instances.tsv cut at line $$cut"; \
+	else echo "the power groups did not refuse the cut instances.tsv (exit $$status)"; exit 1; fi
+	@ln -sf $$(realpath $(POWER_DIR)/instances.tsv) $(POWER_BAD)/power/instances.tsv
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] += 1; \
+		json.dump(report, open(sys.argv[2], "w"))' $(POWER_RUN)/report.json $(POWER_BAD)/report.json
+	@$(POWER_GROUPS) --power $(POWER_BAD)/power --netlist $(POWER_RUN)/layout/final.v \
+		--activity $(POWER_RUN)/activity/activity.tcl --report $(POWER_BAD)/report.json > $(POWER_BAD)/total.log; \
+	status=$$?; grep -E '^(FAIL|POWER)' $(POWER_BAD)/total.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL the groups add up to' $(POWER_BAD)/total.log; then \
+		echo "the power groups refused a report total 1 mW off"; \
+	else echo "the power groups did not refuse the report total 1 mW off (exit $$status)"; exit 1; fi
+	@$(POWER_GROUPS) --power $(POWER_DIR) --netlist $(POWER_BAD)/absent.v > $(POWER_BAD)/missing.log; \
+	status=$$?; cat $(POWER_BAD)/missing.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL input missing: $(POWER_BAD)/absent.v' $(POWER_BAD)/missing.log; then \
+		echo "the power groups refused a missing netlist"; \
+	else echo "the power groups did not refuse a missing netlist (exit $$status)"; exit 1; fi
 
 # B0 ECO
 # B0 is the routed A0 with hold and data transition repaired under B0's constraints, which are A0's with the patches
