@@ -52,6 +52,7 @@ set corners {slow fast}
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
+set sram_clock_gate ICGx*
 set clock_wire_layer M5
 # Trunk from the port toward the core's centre, as a share of the way there (0: none). Built to the centre, it
 # put the insertion delay 23 ps above the builder's own tree on the routed layout, and half way it gained nothing

@@ -55,10 +55,11 @@ set port_net [$trunk_port getNet]
 puts "trunk for [$trunk_port getName], $most pins on its port"
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own beside the pin. The tree builder then sees a buffer input among
-# the registers, and balances it with the buffer's delay counted, where a bare macro pin would go on a macro tree
-# clocked well before the registers.
+# A macro clock pin behind its own clock gate gets the gate beside the pin. A free one gets a buffer of its own
+# there. The tree builder then sees a gate or buffer input among the registers, and balances it with that cell's
+# delay counted, where a bare macro pin would go on a macro tree clocked well before the registers.
 set count 0
+set gates_moved 0
 foreach inst [all_macros] {
   foreach iterm [$inst getITerms] {
     if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
@@ -67,8 +68,18 @@ foreach inst [all_macros] {
     lassign [$iterm getAvgXY] ok x y
     set box [$inst getBBox]
     set side [expr {2 * $x < [$box xMin] + [$box xMax] ? -1 : 1}]
-    set buffer [place_buffer $sram_clock_buffer clkbuf_sram_$count \
-      [expr {[microns $x] + $side * ($macro_halo + 1.0)}] [microns $y]]
+    set beside_x [expr {[microns $x] + $side * ($macro_halo + 1.0)}]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match $sram_clock_gate [[[$driver getInst] getMaster] getName]] \
+      && [llength [loads_of $net]] == 1} {
+      set gate [$driver getInst]
+      set width [[$gate getMaster] getWidth]
+      $gate setLocation [expr {[dbu $beside_x] - $width / 2}] $y
+      $gate setPlacementStatus PLACED
+      incr gates_moved
+      continue
+    }
+    set buffer [place_buffer $sram_clock_buffer clkbuf_sram_$count $beside_x [microns $y]]
     set pin_net [clock_net clknet_sram_$count]
     $iterm disconnect
     $iterm connect $pin_net
@@ -77,6 +88,7 @@ foreach inst [all_macros] {
     incr count
   }
 }
+puts "SRAM clock pins: $gates_moved behind gates moved beside their pins, $count free ones buffered"
 
 # TRUNK
 # From the clock port the trunk heads for the centre of the core, upright first and then across, and ends at
