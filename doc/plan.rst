@@ -590,8 +590,69 @@ Clocking
 
 ``core_clk`` runs at 909 ps and ``reg_clk`` at 5 ns. They are asynchronous and
 cross only in the register bridge and the reset synchronizers. Clock gates
-(``hdp_clock_gate``) enable the pipeline registers of each stage, the FIFOs and
-the loader registers. In scan shift both clocks run at 10 ns.
+(``hdp_clock_gate``) enable the pipeline registers of each stage, the FIFOs,
+the loader registers and the SRAM clocks. In scan shift both clocks run at
+10 ns.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper drives its macro's clock pin through a clock gate of its own,
+so a macro is clocked only in cycles that may access it. The register file's
+write clock is gated. Its read clock stays on ``core_clk``, because the flow
+state is read in nearly every cycle. The test enable of every gate is
+``scan_en``, as for the other gates, so all SRAM clocks run in scan shift.
+
+A gate samples its enable about 65 ps before the edge reaches the macro pin
+(the gate's own delay and the buffer behind it), and its enable setup of 52 to
+60 ps is longer than the pin's 50 ps. No chip enable has that room. A bank's
+comes out of the round's arbitration, the register file's write enable waits
+for the round's hold, and a name-store macro's is the tag compare at P7, which
+cannot move a cycle earlier without breaking the 12-cycle record bound. The
+chip enables therefore stay on the macro pins as in release 1.0, and each gate
+is enabled by a superset of its macro's accesses, taken from flip-flops through
+at most a decode and an OR. A macro clocked with its chip enable low does
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - gate
+     - clock pin
+     - enable
+   * - ``u_dict.gen_bank[b].u_bank.u_macro_gate``, bank *b* = 0 to 7
+     - ``clk``
+     - The bank's ``clearing`` flag, or ``bank_request[b]``. That is set while
+       the pass in P5 (``pass_valid``) has a Content-Length,
+       Transfer-Encoding or Host name end whose descriptor lies in bank *b*
+       (banks 0, 1 and 2), or a name of 1 to 32 bytes with ``h[2:0]`` = *b*,
+       or while the loader's request register
+       (``loader_req``) asks for bank *b*. Whether the round serves the
+       request is not looked at.
+   * - ``u_name_store.gen_macro[m].u_store.u_macro_gate``, macro *m* = 0 to 3
+     - ``clk``
+     - ``reserved[m]``, or the loader's registered name-store write
+       (``loader_write``) with *m* in ``loader_macros``. ``reserved[m]`` is a
+       flip-flop that is 1 in the cycle of the name-store read (P7) of every
+       lookup that reserved macro *m* in its round, whether the lookup then
+       hits or not.
+   * - ``u_front.u_state.u_rows.u_write_gate``
+     - ``wclk``
+     - ``init_busy``, or a pass of a segment's last beat in P5 (``p5_end``),
+       whether the round holds it or not.
+
+The flip-flops ``clearing``, ``reserved`` and ``init_busy`` reset to 1, so
+every gate enable is 1 during reset and in the first cycle after it. The
+clearing sequence and the flow-state initialization access their macros from
+that cycle on.
+
+Every access that reached a macro in release 1.0 still reaches it: lookups,
+descriptor fetches, loader reads and writes, the clearing sequence, the
+flow-state initialization and the flow-state writes. The read data register
+behind each bank and name-store macro still captures only in the cycle after a
+real read (``read_pending``). A macro that is not clocked holds its output, and
+no register takes it.
 
 Clock trees
 ~~~~~~~~~~~
@@ -604,10 +665,11 @@ target. Built from the port, it balances the branches behind the clock gates
 against the free ones. The gates stay where it puts them. The tree's wires are
 estimated on M5 and routed on M4 to M7.
 
-Each SRAM clock pin gets a BUFx4 of its own beside the pin before the tree is
-built. The builder balances that buffer's input with the register clock pins,
-so every SRAM has a leaf within a few microns of its pin, the flow-state
-register file included, and is clocked with the registers. Earlier schemes left
+Each SRAM clock gate stands beside its macro's clock pin, in place of the
+BUFx4 that release 1.0 placed there, and the register file's read clock pin
+keeps a BUFx4 of its own. The builder balances the input of each gate and of
+that buffer with the register clock pins, so every SRAM has a leaf within a few
+microns of its pin and is clocked with the registers. Earlier schemes left
 a long wire on an SRAM clock: hung on the leaf net of the nearest flip-flop,
 four SRAMs were clocked about 260 ps after the registers (run 007), and beside
 the nearest ungated leaf buffer the register file's clock ran 94 um, 83 ps of
@@ -680,3 +742,13 @@ Each check must refuse a broken copy. The scan check gets a netlist with
 ``scan_in[3]`` and ``scan_in[4]`` swapped and the SI of the 1000th flip-flop of
 chain 9 tied low, and exactly chains 3, 4 and 9 must fail. The reset check
 gets an RTL copy in which ``m_rec_tvalid`` has lost its reset.
+
+Changes after the freeze
+------------------------
+
+The SRAM clock gates are an RTL change after the release 1.0 freeze. The
+reason is the power report of release 1.0: 119.8 mW at TT on the workload, of
+which 41.4 mW is at the SRAM clock pins (run 018, an estimate on the
+typical-only SRAM views). Every SRAM clock then ran in every cycle, and the
+macros draw their clock energy on each edge whether enabled or not. The bench
+and its cases are unchanged.
