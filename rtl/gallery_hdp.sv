@@ -155,6 +155,7 @@ module gallery_hdp #(
     logic [63:0]            loader_wdata;
     logic [3:0]             loader_macros;
     logic                   loader_grant;
+    logic [7:0]             bank_request;
     logic [7:0]             bank_ce;
     logic [7:0]             bank_we;
     logic [7:0][7:0]        bank_addr;
@@ -183,6 +184,7 @@ module gallery_hdp #(
         .fetch_grant     (fetch_grant),
         .lookup_grant    (lookup_grant),
         .loader_grant    (loader_grant),
+        .bank_request    (bank_request),
         .bank_ce         (bank_ce),
         .bank_we         (bank_we),
         .bank_addr       (bank_addr),
@@ -193,15 +195,16 @@ module gallery_hdp #(
 
     // DICTIONARY
     hdp_dict u_dict (
-        .clk        (core_clk),
-        .rst        (core_rst),
-        .scan_en    (scan_en),
-        .bank_ce    (bank_ce),
-        .bank_we    (bank_we),
-        .bank_addr  (bank_addr),
-        .bank_wdata (bank_wdata),
-        .bank_rdata (bank_rdata),
-        .init_done  (dict_init_done)
+        .clk          (core_clk),
+        .rst          (core_rst),
+        .scan_en      (scan_en),
+        .bank_request (bank_request),
+        .bank_ce      (bank_ce),
+        .bank_we      (bank_we),
+        .bank_addr    (bank_addr),
+        .bank_wdata   (bank_wdata),
+        .bank_rdata   (bank_rdata),
+        .init_done    (dict_init_done)
     );
 
     // LOOKUP AND NAME STORE

@@ -29,6 +29,7 @@ module hdp_bank_arb #(
     output logic                   loader_grant,
 
     // BANK PINS
+    output logic [7:0]             bank_request,     // asked for in this round, served or not
     output logic [7:0]             bank_ce,
     output logic [7:0]             bank_we,
     output logic [7:0][7:0]        bank_addr,
@@ -156,6 +157,21 @@ module hdp_bank_arb #(
                 starve_count <= 6'd0;
             end else if (starve_count < 6'(STARVE_ROUNDS)) begin
                 starve_count <= starve_count + 6'd1;
+            end
+        end
+    end
+
+    // BANK CLOCK ENABLES
+    // The bank clock gates take every bank that a request of the pass or the loader asks for, from registers
+    // alone, because the round's grants reach the bank pins too late for a gate's enable.
+    always_comb begin
+        bank_request = loader_req ? loader_bank_mask : 8'd0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (fetch_need[slot]) begin
+                bank_request = bank_request | fetch_bank[slot];
+            end
+            if (lookup_need[slot]) begin
+                bank_request = bank_request | lookup_bank[slot];
             end
         end
     end

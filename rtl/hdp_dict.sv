@@ -3,6 +3,7 @@ module hdp_dict (
     input  logic             clk,
     input  logic             rst,
     input  logic             scan_en,
+    input  logic [7:0]       bank_request,    // superset of bank_ce, from registers
     input  logic [7:0]       bank_ce,
     input  logic [7:0]       bank_we,
     input  logic [7:0][7:0]  bank_addr,
@@ -28,6 +29,7 @@ module hdp_dict (
 
     // BANKS
     for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
+        logic        clock_enable;
         logic        ce;
         logic        we;
         logic [7:0]  addr;
@@ -47,20 +49,23 @@ module hdp_dict (
         // Row 255 of banks 0 to 2 holds a descriptor, enabled after reset
         assign descriptor_row = (bank < 3) && (init_row == 8'd255);
 
+        assign clock_enable = clearing | bank_request[bank];
+
         assign ce    = clearing | bank_ce[bank];
         assign we    = clearing | bank_we[bank];
         assign addr  = clearing ? init_row : bank_addr[bank];
         assign wdata = clearing ? {63'd0, descriptor_row} : bank_wdata;
 
         hdp_sram_256x64 u_bank (
-            .clk     (clk),
-            .rst     (rst),
-            .scan_en (scan_en),
-            .ce      (ce),
-            .we      (we),
-            .addr    (addr),
-            .wdata   (wdata),
-            .rdata   (bank_rdata[bank])
+            .clk          (clk),
+            .rst          (rst),
+            .scan_en      (scan_en),
+            .clock_enable (clock_enable),
+            .ce           (ce),
+            .we           (we),
+            .addr         (addr),
+            .wdata        (wdata),
+            .rdata        (bank_rdata[bank])
         );
     end
 

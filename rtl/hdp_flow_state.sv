@@ -83,21 +83,27 @@ module hdp_flow_state
     assign flow_init_done = !init_busy;
 
     // REGISTER FILE
+    // The write enable waits for the round's hold, too late for the write clock's gate, so the gate opens for
+    // every pass of a segment's last beat in P5 and the macro ignores those that do not write.
     logic       row_write;
+    logic       row_clock_enable;
     logic [6:0] row_address;
 
     assign row_write = init_busy || write_enable;
+    assign row_clock_enable = init_busy || p5_end;
     assign row_address = init_busy ? init_row : write_flow;
 
     hdp_rf_128x64 u_rows (
-        .clk           (clk),
-        .read_enable   (!init_busy),
-        .read_address  (read_flow_next),
-        .read_data     (row_data_out),
-        .write_enable  (row_write),
-        .write_address (row_address),
-        .write_data    (init_busy ? 64'b0 : row_data_in),
-        .write_mask    ({64{1'b1}})
+        .clk                (clk),
+        .scan_en            (scan_en),
+        .read_enable        (!init_busy),
+        .read_address       (read_flow_next),
+        .read_data          (row_data_out),
+        .write_clock_enable (row_clock_enable),
+        .write_enable       (row_write),
+        .write_address      (row_address),
+        .write_data         (init_busy ? 64'b0 : row_data_in),
+        .write_mask         ({64{1'b1}})
     );
 
     // EXTENSION

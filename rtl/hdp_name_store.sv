@@ -30,6 +30,7 @@ module hdp_name_store #(
     logic [3:0][127:0]      macro_rdata;
     logic [SLOTS-1:0][1:0]  macro_b;
     logic [SLOTS-1:0]       long_b;
+    logic [SLOTS-1:0][3:0]  reserve_a;    // macros the lookup in P6 reserved in its round
 
     // SLOT PIPELINE
     // Registers load only for a served slot, as in the lookup pipeline
@@ -84,6 +85,8 @@ module hdp_name_store #(
             length_a <= name_length[slot];
             bytes_a  <= name_bytes[slot];
         end
+
+        assign reserve_a[slot] = valid_a ? ((4'd1 << macro_a) | (long_a ? (4'd1 << (macro_a + 2'd1)) : 4'd0)) : 4'd0;
 
         hdp_clock_gate u_gate_b (
             .clk         (clk),
@@ -148,8 +151,31 @@ module hdp_name_store #(
         assign name_equal[slot] = &byte_equal;
     end
 
+    // MACRO CLOCK ENABLES
+    // The chip enable is the tag compare at P7, too late for a gate's enable, so each macro is clocked in the
+    // read cycle of every lookup that reserved it, hit or not. Reset sets the reservation, to clock the macros
+    // during and right after reset.
+    logic [3:0] reserve_next;
+    logic [3:0] reserved;
+
+    always_comb begin
+        reserve_next = 4'd0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            reserve_next = reserve_next | reserve_a[slot];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reserved <= 4'hF;
+        end else begin
+            reserved <= reserve_next;
+        end
+    end
+
     // MACROS
     for (genvar macro = 0; macro < 4; macro++) begin : gen_macro
+        logic         clock_enable;
         logic         ce;
         logic         we;
         logic [7:0]   addr;
@@ -166,18 +192,21 @@ module hdp_name_store #(
             end
         end
 
+        assign clock_enable = reserved[macro] | (loader_write & loader_macros[macro]);
+
         assign we    = loader_write & loader_macros[macro];
         assign wdata = (loader_base == 2'(macro)) ? loader_bytes[127:0] : loader_bytes[255:128];
 
         hdp_sram_256x128 u_store (
-            .clk     (clk),
-            .rst     (rst),
-            .scan_en (scan_en),
-            .ce      (ce),
-            .we      (we),
-            .addr    (addr),
-            .wdata   (wdata),
-            .rdata   (macro_rdata[macro])
+            .clk          (clk),
+            .rst          (rst),
+            .scan_en      (scan_en),
+            .clock_enable (clock_enable),
+            .ce           (ce),
+            .we           (we),
+            .addr         (addr),
+            .wdata        (wdata),
+            .rdata        (macro_rdata[macro])
         );
     end
 

@@ -1,8 +1,9 @@
-// Dictionary bank macro with its read data registered at the macro pins.
+// Dictionary bank macro behind its own clock gate, with its read data registered at the macro pins.
 module hdp_sram_256x64 (
     input  logic        clk,
     input  logic        rst,
     input  logic        scan_en,
+    input  logic        clock_enable,    // superset of ce, from flip-flops
     input  logic        ce,
     input  logic        we,
     input  logic [7:0]  addr,
@@ -13,9 +14,18 @@ module hdp_sram_256x64 (
     logic [63:0] macro_data;
     logic        read_pending;
     logic        data_clk;
+    logic        macro_clk;
+
+    // MACRO CLOCK
+    hdp_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
 
     fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),
