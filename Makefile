@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model signoff-function clean-flow FORCE
+.PHONY: b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE
 
 all: flow
 
@@ -469,6 +469,39 @@ check-cases:
 check-model:
 	python3 model/test_model.py
 
+# GATE ENABLES
+# The bench runs with a monitor beside it, which fails any core cycle in which a macro's chip enable (the flow-state
+# register file's write enable) is high while its clock gate is disabled, and prints each gate's duty. The bench's
+# workload by default, GATE_RUNS=all for each run of design.json.
+GATES := build/gate_enables
+GATE_RUNS ?= workload
+
+gate-enables:
+	@mkdir -p $(GATES)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(GATES)/runs.txt
+	@for run in $(filter-out all,$(GATE_RUNS)); do \
+		grep -qE "^\+test=$$run( |$$)" $(GATES)/runs.txt || { echo "no bench run $$run"; exit 1; }; done
+	@verdict=0; while read -r args; do \
+		run=$${args#+test=}; run=$${run%% *}; \
+		case " $(GATE_RUNS) " in *" all "*|*" $$run "*) ;; *) continue ;; esac; \
+		echo "run $$args"; \
+		$(call run_gate_enables,$(RTL_FILES),$$args,$(GATES)/$$run.log) || verdict=1; \
+		grep -E '^BENCH (PASS|FAIL)' $(GATES)/$$run.log; \
+		grep -q '^BENCH PASS' $(GATES)/$$run.log || { echo "$$run: no BENCH PASS"; verdict=1; }; \
+	done < $(GATES)/runs.txt; exit $$verdict
+
+# The RTL without the loader's term in the name-store gate enables must be refused on a name-store macro.
+gate-enables-fails:
+	@mkdir -p $(GATES)/bad
+	sed 's/^\( *assign clock_enable = reserved\[macro\]\) | (loader_write & loader_macros\[macro\]);/\1;/' \
+		rtl/hdp_name_store.sv > $(GATES)/bad/hdp_name_store.sv
+	@! cmp -s rtl/hdp_name_store.sv $(GATES)/bad/hdp_name_store.sv
+	@$(call run_gate_enables,$(patsubst rtl/hdp_name_store.sv,$(GATES)/bad/hdp_name_store.sv,$(RTL_FILES)),\
+		+test=workload,$(GATES)/bad/workload.log); status=$$?; log=$(GATES)/bad/workload.log; \
+	if [ $$status -eq 1 ] && grep -q '^GATES MISS name store' $$log && grep -q '^GATES FAIL' $$log; then \
+		echo "the gate-enable check refused the RTL without the loader's term"; \
+	else echo "the gate-enable check did not refuse the RTL without the loader's term (exit $$status)"; exit 1; fi
+
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function -j 8
@@ -476,6 +509,8 @@ signoff-function:
 test:
 	$(OWN) model $(MAKE) check-model
 	$(OWN) cases $(MAKE) check-cases
+	$(OWN) gate_enables $(MAKE) gate-enables GATE_RUNS=all
+	$(OWN) gate_enables_refuse $(MAKE) gate-enables-fails
 	$(MAKE) signoff-function
 	$(MAKE) ci-flow
 	@echo "all landing checks ran"
