@@ -208,10 +208,13 @@ the row write.
 
 The beat in S0 keeps a copy of its flow's row, read at the edge at which it
 entered S0, and every later write to that row is forwarded into the copy while
-the beat stays in S0. The extension row and the passes in P2 to P6 are looked
-at in the cycle in which the beat leaves S0 for S1, so a beat that stays in S0
-for many cycles (S1 busy with extra passes, a framing wait, output room or a
-conflict) still takes the newest end state of its flow.
+the beat stays in S0. A write of the row at the very edge that reads it is
+forwarded too (``entry_written``), so the register file's data of that read is
+never used, and the order of its read and write clocks does not matter. The
+extension row and the passes in P2 to P6 are looked at in the cycle in which
+the beat leaves S0 for S1, so a beat that stays in S0 for many cycles (S1 busy
+with extra passes, a framing wait, output room or a conflict) still takes the
+newest end state of its flow.
 
 Up to 32 bytes of a name are kept for the exact name compare while the name
 stays within one segment. These bytes are not saved at a segment end, so a name
@@ -633,10 +636,11 @@ nothing.
    * - ``u_name_store.gen_macro[m].u_store.u_macro_gate``, macro *m* = 0 to 3
      - ``clk``
      - ``reserved[m]``, or the loader's registered name-store write
-       (``loader_write``) with *m* in ``loader_macros``. ``reserved[m]`` is a
-       flip-flop that is 1 in the cycle of the name-store read (P7) of every
-       lookup that reserved macro *m* in its round, whether the lookup then
-       hits or not.
+       (``loader_write``) with *m* in ``loader_macros``. ``reserved[m]``
+       moves with the lookup from P5 through P7 and is 1 in the cycle the
+       lookup is in P7, whose closing edge clocks the macro. Every lookup that
+       reserved macro *m* in its round sets it, whether the lookup then hits
+       or not.
    * - ``u_front.u_state.u_rows.u_write_gate``
      - ``wclk``
      - ``init_busy``, or a pass of a segment's last beat in P5 (``p5_end``),
@@ -653,6 +657,13 @@ flow-state initialization and the flow-state writes. The read data register
 behind each bank and name-store macro still captures only in the cycle after a
 real read (``read_pending``). A macro that is not clocked holds its output, and
 no register takes it.
+
+A simulation check of its own (``make gate-enables``) runs the bench with a
+monitor beside the block. In every core cycle each macro's chip enable, and the
+register file's write enable, must find its gate enabled, and the check prints
+the enable duty of every gate. A widened enable costs only power and is not
+failed, but it shows in the duty. The check must refuse an RTL copy whose
+name-store gate enables have lost the loader's term.
 
 Clock trees
 ~~~~~~~~~~~
@@ -752,3 +763,7 @@ which 41.4 mW is at the SRAM clock pins (run 018, an estimate on the
 typical-only SRAM views). Every SRAM clock then ran in every cycle, and the
 macros draw their clock energy on each edge whether enabled or not. The bench
 and its cases are unchanged.
+
+Release 1.1 is therefore a new A0 from the changed RTL. It is frozen again once
+the bench, coverage, mutants and equivalence pass, and B0 is taken again from
+it and proved equal to it.
