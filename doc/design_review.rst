@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice by engineers who had only the requirements and the
-plan, each working concrete cases through it, and the flow-state forwarding of
-S5 was reviewed again in the same way. Every fault they could show is
+plan, each working concrete cases through it. The flow-state forwarding of S5
+was reviewed again in the same way, and so were the SRAM clock gates and the
+fixed abstract of release 1.1. Every fault they could show is
 listed here with the fix now in the specification and the bench run or flow run
 that covers it. The bench runs are named after their ``+test`` plusarg.
 
@@ -245,3 +246,95 @@ Review of the flow-state forwarding
        with its own framed flag and name matcher, S0 to P5 hold, the wait
        counter, no wait, the next segment, the S0 entry edge.
      - model tests; ``review``, ``registers``, ``workload``
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A known name of up to 16 bytes with no conflict. The name-store chip
+       enable is the tag compare at P7, and as a gate enable it must settle
+       about 68 to 77 ps earlier than at the macro pin (the gate and its
+       buffer ahead of the pin, and the gate's longer enable setup), where the
+       block's worst setup slack is +4.0 ps (run 017). A late enable leaves the
+       macro unclocked while ``read_pending`` is set, so the read data register
+       takes a stale row and the name is reported unknown. Registering the
+       enable a cycle earlier moves the record to cycle 13, past the bound.
+     - serious
+     - The name-store gates are enabled by the round's registered reservation
+       of each macro (``reserved``, 1 while the lookup is in P7) and by the
+       loader's registered write. The chip enable stays the compare result.
+       ``reserved`` is 1 during reset and right after it.
+     - all twelve bench runs on the gated RTL under the gate-enable check,
+       with no access outside its gate; the bench on the routed netlist and
+       setup at SS on the gate enables at sign-off of the release 1.1 layout
+       (not run yet)
+   * - P2
+     - The macro clock pins sit behind a gate and its buffer and can be
+       clocked about 65 ps after the registers, where release 1.0 had only a
+       BUFx4's delay. That puts at risk the 350 ps insertion delay and 80 ps
+       skew, the setup of read paths launched at the macros, and hold at the
+       macro inputs.
+     - serious
+     - Each gate stands beside its macro's clock pin in place of the
+       dedicated BUFx4, and the tree builder balances the gate's input with
+       the register clock pins.
+     - the clock tree check (insertion, skew and clock slew at every corner)
+       and setup and hold at sign-off on the release 1.1 layout, figures in
+       run 020. RESULT-P2: the outcome is not entered yet.
+   * - P3
+     - The requirements ship A0 as closed and take B0 from it with the RTL
+       unchanged. The gates change the RTL after the freeze.
+     - serious
+     - Not fixed. The release 1.1 plan asks for the change. Release 1.1 is a
+       new A0 from the changed RTL, frozen again once the bench, coverage,
+       mutants and equivalence pass, and B0 is taken again from it and proved
+       equal to it. The specification says so.
+     - sign-off of release 1.1 on the new A0 and B0, with the B0 equivalence
+       check (not run yet)
+   * - P4
+     - The register file's read clock is free and its write clock gated, so
+       the two now arrive at different times. A read of a row at the edge that
+       writes it could return the old row.
+     - moderate
+     - No fault. A write at the edge of the read is forwarded into the S0 row
+       copy (``entry_written``, ``entry_data``), so the macro's read of that
+       row is never used. The specification now says so.
+     - the bench: the gate-enable check counts such edges in eight of the
+       twelve runs, most in ``interleave``, and a copy of the RTL without the
+       forward fails ``random``, ``resets`` and ``malformed`` then ``review``
+   * - P5
+     - The plan put the cycle in which ``reserved[m]`` is 1 at "the
+       name-store read (P7)", while the pipeline table has the name-store read
+       at P8, so the gate's cycle could be read either way.
+     - minor
+     - The specification now says that ``reserved[m]`` moves with the lookup
+       from P5 through P7 and is 1 in the cycle the lookup is in P7, whose
+       closing edge clocks the macro, as the RTL does.
+     - the gate-enable check on all twelve bench runs
+   * - P6
+     - A gate enable that is too wide (stuck at 1, say) costs only power, so
+       the bench cannot see it, and one that is too narrow shows only as
+       stale data.
+     - minor
+     - A simulation check of its own runs the bench beside a monitor that
+       fails any cycle in which a macro's chip enable (the register file's
+       write enable) is high and its gate enable is not, and prints each
+       gate's enable duty. A widened enable shows only in the duty and in the
+       power figure.
+     - ``make gate-enables`` on all twelve runs; ``make gate-enables-fails``:
+       an RTL copy without the loader's term in the name-store gate enables
+       is refused
+
+Looked for and not found: lost or extra accesses (lookups, descriptor fetches,
+the loader, the clearing sequence and the flow-state initialization), reset and
+the first cycle after it, scan shift, hold at FF on the enables, clock slew,
+and power (about 83 mW at the enable duty measured in run 019, an estimate).
