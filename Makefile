@@ -316,6 +316,7 @@ b0-transition-fails: $(B0_SDC) $(B0)/6_final.spef
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
 
+# The abstract must keep the committed outline and pins.
 # handoff_views STEPPING LAYOUT SDC_FOLDER
 define handoff_views
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/logs
@@ -334,6 +335,8 @@ pids=""; for corner in SS FF; do \
 	pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -20 $(HANDOFF)/$(1)/logs/views_*.log; exit 1; fi
+python3 scripts/check_abstract.py --lef $(HANDOFF)/$(1)/$(TOP).lef --macro $(TOP) --places flow/pin_places.tcl \
+	--settings flow/config.tcl
 $(call handoff_readback,$(HANDOFF)/$(1))
 endef
 
@@ -372,6 +375,22 @@ handoff-fails:
 	if [ $$status -ne 0 ] && grep -q 'FAIL $(HANDOFF)/broken: abstract view' $(HANDOFF)/broken.log; then \
 		echo "the read-back refused a Liberty model cut in half"; \
 	else echo "the read-back did not refuse the cut Liberty model (exit $$status)"; exit 1; fi
+
+.PHONY: handoff-abstract-fails
+
+# An abstract with one pin a track higher than committed must be refused, naming that pin.
+handoff-abstract-fails:
+	@test -f $(HANDOFF)/a0/$(TOP).lef || { echo "run make handoff-a0 first"; exit 1; }
+	rm -rf $(HANDOFF)/abstract_bad && mkdir -p $(HANDOFF)/abstract_bad
+	awk '/^  PIN core_rst_n$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; pin = 0 } { print }' \
+		$(HANDOFF)/a0/$(TOP).lef > $(HANDOFF)/abstract_bad/$(TOP).lef
+	@python3 scripts/check_abstract.py --lef $(HANDOFF)/abstract_bad/$(TOP).lef --macro $(TOP) \
+		--places flow/pin_places.tcl --settings flow/config.tcl > $(HANDOFF)/abstract_bad.log; status=$$?; \
+	cat $(HANDOFF)/abstract_bad.log; \
+	if [ $$status -eq 1 ] && grep -q '^MISS pin core_rst_n is M4' $(HANDOFF)/abstract_bad.log \
+		&& [ "$$(grep -c '^MISS' $(HANDOFF)/abstract_bad.log)" -eq 1 ]; then \
+		echo "the abstract check refused a LEF with core_rst_n moved by one track"; \
+	else echo "the abstract check did not refuse the moved pin as expected (exit $$status)"; exit 1; fi
 
 # WHOLE SIGN-OFF
 # Every stage from a clean checkout to GDS for A0 and the B0 ECO on it, the sign-off command on both over both
@@ -430,12 +449,13 @@ check-floorplan: $(FLOW)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW)/3_place.def --settings flow/config.tcl \
 		--chains $(FLOW)/reports/scan_chains.txt --floorplan-report $(FLOW)/reports/floorplan.txt
 
-# The bad case must be refused with exit 1 and name the pin on the wrong edge.
+# The bad case must be refused with exit 1, naming the pin on the wrong edge and the die that is not the fixed one.
 check-floorplan-fails:
 	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --settings flow/config.tcl \
 		--chains tests/cases/floorplan_bad/scan_chains.txt > $(FLOW)/check_floorplan_bad.log; status=$$?; \
 	cat $(FLOW)/check_floorplan_bad.log; \
-	if [ $$status -eq 1 ] && grep -q 'MISS pin s_axis_tvalid is on the north edge' $(FLOW)/check_floorplan_bad.log; then \
+	if [ $$status -eq 1 ] && grep -q 'MISS pin s_axis_tvalid is on the north edge' $(FLOW)/check_floorplan_bad.log \
+		&& grep -q 'MISS die .* is not the fixed outline' $(FLOW)/check_floorplan_bad.log; then \
 		echo "the floorplan check refused the bad case"; \
 	else echo "the floorplan check did not refuse the bad case as expected (exit $$status)"; exit 1; fi
 

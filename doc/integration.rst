@@ -21,7 +21,10 @@ supply layers   M8 and M9, the block's supply pins on M9
 ==============  ===================================================
 
 Signal pins are on M4 on the west and east edges and on M5 on the south edge.
-No pin is on the north edge. Places are the pin centres in run 018.
+No pin is on the north edge. Places are the pin centres in run 018. The
+outline and every pin are fixed at these places for later layouts:
+``flow/pin_places.tcl`` gives each pin's layer, centre and size, and
+``make handoff`` fails on a LEF abstract that differs from it or from the die.
 
 ====================================  =====  =====  ===================
 ports                                 edge   layer  place (um)

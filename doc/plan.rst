@@ -518,13 +518,37 @@ Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle with its long edges north and south. The core
-is sized from the synthesis of the frozen RTL at a starting utilization of 53%:
+was sized from the synthesis of the frozen RTL at a starting utilization of 53%:
 15,888 um2 of cells and 11,517 um2 of macros gave a core of 278.64 x 185.76 um at
-the freeze, and the synthesis of release 1.0 (run 018) gives 276.48 x 183.60 um
+the freeze, and the synthesis of release 1.0 (run 018) gave 276.48 x 183.60 um
 (die 280.80 x 187.92 um).
 The core sits 2.16 um inside the die, and every macro place is a multiple of
 2.16 um from the core's corner, a common multiple of the row height and the M4
 and M5 pitches, so that macro pins land on tracks.
+
+Since release 1.0 the outline and the pins are fixed, because the parent holds
+that release's abstract. ``flow/config.tcl`` sets release 1.0's die and core,
+and ``flow/pin_places.tcl`` places every signal pin on its release 1.0 edge,
+layer and track. ``scripts/abstract_pins.py`` wrote that file once from the
+routed DEF of run 018. ``make handoff`` compares the LEF abstract of each
+revision with both and fails on any difference.
+
+The floorplan reports the starting utilization of the netlist in the fixed
+core and stops above 56%. We took the bound from release 1.0:
+
+* The netlist of run 018 starts at 53.4%, where the specification asks 53%.
+* The flow adds 4.5 points to it (repair, clock tree, hold buffers), to 57.9%
+  routed, and setup at SS is met with 4.0 ps to spare.
+* At 56% a netlist has about 1,300 um2 (8.5%) more cells than release 1.0,
+  room for changes of the size of the SRAM clock gates. With the same growth
+  it would route near 60.5%.
+* A netlist that needs more is no longer the design that the outline was
+  derived for. It should go back to the parent as an outline change rather
+  than be pressed into the fixed core.
+
+No layout above release 1.0's 53.4% has been built on this core, so the bound
+is a judgement and not a measured limit. The floorplan check holds the placed
+layout to the same die, core and bound.
 
 Data flows west to east.
 

@@ -155,6 +155,44 @@ proc require_supplies {} {
   if {$open} { error "$open supply pins are unconnected" }
 }
 
+# Share of the core that the netlist fills, with flip-flops at the area of their scan twins, which replace them
+# after the floorplan. Above the limit the netlist doesn't fit the fixed outline.
+proc start_utilization {core limit} {
+  set db [ord::get_db]
+  set cell_area 0
+  set macro_area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> edge size tail]} {
+      set master [$db findMaster SDF${edge}x${size}_$tail]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  lassign $core x0 y0 x1 y1
+  set utilization [expr {($cell_area + $macro_area) / (($x1 - $x0) * ($y1 - $y0))}]
+  if {$utilization > $limit} {
+    error [format "%.1f um2 of cells and %.1f um2 of macros fill %.1f%% of the core, over the limit of %.1f%%" \
+      $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $limit}]]
+  }
+  return [list $cell_area $macro_area $utilization]
+}
+
+proc require_placed_pins {} {
+  set unplaced {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { lappend unplaced [$bterm getName] }
+  }
+  if {[llength $unplaced]} {
+    error "[llength $unplaced] ports have no place: [lrange [lsort $unplaced] 0 9]"
+  }
+}
+
 proc macros_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -11,11 +11,14 @@ set port_buffer BUFx2_ASAP7_75t_L
 set tie_low TIELOx1_ASAP7_75t_L
 
 # FLOORPLAN
-set core_utilization 0.53
-set aspect_ratio 1.5
+# The outline and the pins are release 1.0's, which the parent holds as the block's abstract. Pins stand in
+# pin_places.tcl, written from that layout.
+set die_area {0 0 280.80 187.92}
+set core_area {2.16 2.16 278.64 185.76}
+# The floorplan stops above this starting utilization of the fixed core.
+set start_utilization_limit 0.56
 # Core offsets and macro places are multiples of 2.16 um, a common multiple of the row height and the M4 and M5
 # pitches, so that flush macros have their M4 pins on tracks.
-set core_margin 2.16
 set floorplan_step 2.16
 set placement_step 0.432
 set macro_halo 2.16

@@ -6,7 +6,6 @@ import re
 import sys
 
 ASPECT = (1.45, 1.55)
-START_UTILIZATION = (0.50, 0.56)
 MAX_PLACED_UTILIZATION = 0.70
 MIN_CHANNEL = 10.0
 CLOCK_CORNER = 10.0
@@ -25,9 +24,9 @@ STORE = re.compile(r"gen_macro\\?\[(\d+)\\?\]")
 def read_settings(path):
     settings = {}
     for line in open(path):
-        found = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+        found = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if found:
-            settings[found.group(1)] = found.group(2)
+            settings[found.group(1)] = found.group(2).strip("{}")
     return settings
 
 
@@ -111,16 +110,17 @@ class Check:
 
 
 def check_outline(check, design, settings):
-    margin = float(settings["core_margin"])
-    x0, y0, x1, y1 = design["die"]
-    core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+    die = [float(value) for value in settings["die_area"].split()]
+    core = [float(value) for value in settings["core_area"].split()]
+    check.expect(all(abs(a - b) < 1e-6 for a, b in zip(design["die"], die)),
+                 f"die {design['die']} is not the fixed outline {die}")
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height
     check.expect(ASPECT[0] <= aspect <= ASPECT[1], f"core aspect {aspect:.3f} is outside {ASPECT}")
     return core
 
 
-def check_utilization(check, design, sizes, core, report):
+def check_utilization(check, design, sizes, core, report, limit):
     area = 0.0
     for name, component in design["components"].items():
         if component["master"] not in sizes:
@@ -134,8 +134,7 @@ def check_utilization(check, design, sizes, core, report):
     if report:
         figures = dict(line.split() for line in open(report) if len(line.split()) == 2)
         start = float(figures["utilization"])
-        check.expect(START_UTILIZATION[0] <= start <= START_UTILIZATION[1],
-                     f"starting utilization {start:.3f} is outside {START_UTILIZATION}")
+        check.expect(start <= limit, f"starting utilization {start:.3f} is over {limit}")
     print(f"placed utilization {placed:.3f}")
 
 
@@ -327,7 +326,7 @@ def main():
     design = read_def(args.def_file)
     check = Check()
     core = check_outline(check, design, settings)
-    check_utilization(check, design, sizes, core, args.floorplan_report)
+    check_utilization(check, design, sizes, core, args.floorplan_report, float(settings["start_utilization_limit"]))
     check_macros(check, design, sizes, core, settings)
     check_pins(check, design)
     check_chains(check, design, args.chains)

@@ -52,5 +52,20 @@ global_connect
 require_supplies
 puts "PASS connected supplies are taken"
 
+# STARTING UTILIZATION
+# Two flip-flops at their scan twins' area and two banks fill 15% of this core.
+expect_failure "netlist over the utilization limit" { start_utilization {2.16 2.16 97.84 97.84} 0.10 }
+lassign [start_utilization {2.16 2.16 97.84 97.84} 0.20] cells macros utilization
+puts [format "PASS a netlist under the limit is taken: %.1f%%" [expr {100 * $utilization}]]
+
+# PINS
+expect_failure "port without a place" { require_placed_pins }
+source $platform/openRoad/make_tracks.tcl
+foreach {port x} {core_clk 10.0 data_in 20.0 data_out 30.0} {
+  place_pin -pin_name $port -layer M5 -location [list $x 0] -force_to_die_boundary
+}
+require_placed_pins
+puts "PASS placed ports are taken"
+
 if {$missed} { error "$missed flow checks did not fail on their bad input" }
 puts "every flow check failed on its bad input"
