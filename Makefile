@@ -316,8 +316,10 @@ b0-transition-fails: $(B0_SDC) $(B0)/6_final.spef
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
 
-# The abstract must keep the committed outline and pins.
-# handoff_views STEPPING LAYOUT SDC_FOLDER
+# The constraints are plain SDC, written from the source constraints and the layout's clock arrivals, and the
+# timing models are written under them. The abstract must keep the committed outline and pins, and the functional
+# slack under the hand-off constraints must be that under the source ones.
+# handoff_views STEPPING LAYOUT SDC_FOLDER ORIGIN
 define handoff_views
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/logs
 cp $(2)/6_final.odb $(HANDOFF)/$(1)/$(TOP).odb
@@ -326,8 +328,8 @@ cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(TOP).gds
 cp $(2)/6_final_logic.v $(HANDOFF)/$(1)/$(TOP).v
 cp $(2)/6_final_physical.v $(HANDOFF)/$(1)/$(TOP)_physical.v
 for corner in SS TT FF; do cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(TOP)_$$corner.spef; done
-for mode in func shift; do cp $(3)/$$mode.sdc $(HANDOFF)/$(1)/$(TOP)_$$mode.sdc; done
-sed '/^set_driving_cell/d' $(3)/func.sdc > $(HANDOFF)/$(1)/logs/model.sdc
+scripts/handoff_sdc.sh $(2)/6_final_logic.v $(2)/6_final.spef $(3) "$(4)" $(HANDOFF)/$(1) $(TOP) $(HANDOFF_THREADS)
+sed '/^set_driving_cell/d' $(HANDOFF)/$(1)/$(TOP)_func.sdc > $(HANDOFF)/$(1)/logs/model.sdc
 ! grep -q set_driving_cell $(HANDOFF)/$(1)/logs/model.sdc
 pids=""; for corner in SS FF; do \
 	FLOW_OUT=$(HANDOFF)/$(1) FLOW_THREADS=2 HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_CORNER=$$corner \
@@ -338,6 +340,8 @@ pids=""; for corner in SS FF; do \
 python3 scripts/check_abstract.py --lef $(HANDOFF)/$(1)/$(TOP).lef --macro $(TOP) --places flow/pin_places.tcl \
 	--settings flow/config.tcl
 $(call handoff_readback,$(HANDOFF)/$(1))
+python3 scripts/compare_slack.py --source $(HANDOFF)/$(1)/logs/source_slack_func.txt \
+	--plain $(HANDOFF)/$(1)/logs/slack_func.txt --label "$(1) func"
 endef
 
 # handoff_readback FOLDER
@@ -356,11 +360,11 @@ endef
 handoff: handoff-a0 handoff-b0
 
 handoff-a0: $(FLOW)/6_final.gds $(FLOW)/6_final_logic.v $(FLOW)/6_final.spef
-	$(call handoff_views,a0,$(FLOW),constraints)
+	$(call handoff_views,a0,$(FLOW),constraints,constraints/MODE.sdc and the clock arrivals of the routed A0)
 	@echo "hand-off views of A0 in $(HANDOFF)/a0"
 
 handoff-b0: $(B0)/6_final.gds $(B0)/6_final_logic.v $(B0)/6_final.spef $(B0_SDC)
-	$(call handoff_views,b0,$(B0),$(B0))
+	$(call handoff_views,b0,$(B0),$(B0),constraints/MODE.sdc with eco/MODE.sdc.patch and the clock arrivals of the routed B0)
 	cp eco/b0_eco.tcl eco/func.sdc.patch eco/shift.sdc.patch $(B0)/reports/b0_eco.txt $(HANDOFF)/b0/
 	@echo "hand-off views of B0 in $(HANDOFF)/b0"
 
@@ -376,7 +380,28 @@ handoff-fails:
 		echo "the read-back refused a Liberty model cut in half"; \
 	else echo "the read-back did not refuse the cut Liberty model (exit $$status)"; exit 1; fi
 
-.PHONY: handoff-abstract-fails
+.PHONY: handoff-sdc-fails handoff-abstract-fails
+
+# A hand-off SDC that sources a file, and one that holds a command outside SDC, must both be refused, and the
+# read-back must stop at the first.
+handoff-sdc-fails:
+	@test -f $(HANDOFF)/a0/$(TOP)_func.sdc || { echo "run make handoff-a0 first"; exit 1; }
+	rm -rf $(HANDOFF)/sdc_bad && mkdir -p $(HANDOFF)/sdc_bad/logs
+	{ cat $(HANDOFF)/a0/$(TOP)_func.sdc; echo "source /opt/signoff/sdc.tcl"; } > $(HANDOFF)/sdc_bad/sources.sdc
+	sed '/^set_load /a puts "loads set"' $(HANDOFF)/a0/$(TOP)_func.sdc > $(HANDOFF)/sdc_bad/command.sdc
+	@python3 scripts/check_plain_sdc.py $(HANDOFF)/sdc_bad/sources.sdc $(HANDOFF)/sdc_bad/command.sdc \
+		> $(HANDOFF)/sdc_bad.log; status=$$?; cat $(HANDOFF)/sdc_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'sources.sdc:[0-9]*: source is no SDC command' $(HANDOFF)/sdc_bad.log \
+		&& grep -q 'command.sdc:[0-9]*: puts is no SDC command' $(HANDOFF)/sdc_bad.log; then \
+		echo "the hand-off SDC check refused a sourced file and a command outside SDC"; \
+	else echo "the hand-off SDC check did not refuse the bad constraints as expected (exit $$status)"; exit 1; fi
+	ln -f $(HANDOFF)/a0/$(TOP).v $(HANDOFF)/sdc_bad/
+	cp $(HANDOFF)/sdc_bad/sources.sdc $(HANDOFF)/sdc_bad/$(TOP)_func.sdc
+	@READBACK_VIEWS=$(HANDOFF)/sdc_bad READBACK_PART=logic openroad -no_init -threads 1 -exit scripts/handoff_readback.tcl \
+		> $(HANDOFF)/sdc_bad/logs/readback_logic.log 2>&1; status=$$?; tail -1 $(HANDOFF)/sdc_bad/logs/readback_logic.log; \
+	if [ $$status -ne 0 ] && grep -q 'the constraints source /opt/signoff/sdc.tcl' $(HANDOFF)/sdc_bad/logs/readback_logic.log; then \
+		echo "the read-back refused constraints that source a file"; \
+	else echo "the read-back did not refuse the constraints that source a file (exit $$status)"; exit 1; fi
 
 # An abstract with one pin a track higher than committed must be refused, naming that pin.
 handoff-abstract-fails:

@@ -76,6 +76,21 @@ The constraints time the ports against the mean arrival of the block's own
 clock at its registers, so the outside delays below are those of the parent's
 registers on a clock balanced to that mean.
 
+The hand-off constraints are plain SDC, which a timing tool reads alone with
+the netlist and SPEF of the same revision. Their port delays count from the
+clock pin of one register of each clock (``-reference_pin``), the register
+whose clock arrives nearest that mean at SS, TT and FF. The comments above the
+port delays name the register, its distance from the mean and the mean at
+each corner. The reference register exists only in the netlist views.
+Against the block's clock port instead, as with the Liberty model alone, each
+outside delay counts from that corner's mean arrival. The shift constraints
+take the same registers, since the tree's delays do not depend on the mode.
+
+``make handoff`` writes the files from the routed layout and refuses one that
+sources a file or holds a command outside SDC. It also times the functional
+mode under both the hand-off and the project's own constraints, and fails
+where the slack differs by more than the two reference registers' arrivals do.
+
 ======================================  ============  ==========  =======
 ports                                   clock         outside     inside
 ======================================  ============  ==========  =======
@@ -182,14 +197,14 @@ netlist                   ``gallery_hdp.v`` (no taps or fillers),
                           ``gallery_hdp_physical.v`` (every cell)
 SPEF                      ``gallery_hdp_SS.spef``, ``gallery_hdp_TT.spef``,
                           ``gallery_hdp_FF.spef``
-constraints               ``gallery_hdp_func.sdc``, ``gallery_hdp_shift.sdc``
+constraints (plain SDC)   ``gallery_hdp_func.sdc``, ``gallery_hdp_shift.sdc``
 B0 ECO (B0 only)          ``b0_eco.tcl``, its constraint patches and
                           ``b0_eco.txt`` (instances touched)
 ========================  ===================================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
-parasitics. Each Liberty model is written from constraints without a driving
-cell, one corner a session.
+parasitics. Each Liberty model is written from the functional hand-off
+constraints without their driving cell, one corner a session.
 
 Open items
 ----------

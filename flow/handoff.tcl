@@ -6,10 +6,8 @@ set corner $::env(HANDOFF_CORNER)
 set kind [dict get {SS slow FF fast} $corner]
 read_libraries [list $kind]
 read_db $views/$design.odb
-set ::clock_tree_built 1
 # The constraints have no driving cell on the ports, whose delay would else enter every arc of the model.
 read_constraints $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
 read_spef -corner $kind $views/${design}_$corner.spef
 
 write_timing_model -corner $kind -library_name ${design}_$corner $views/${design}_$corner.lib

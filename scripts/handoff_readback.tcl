@@ -90,9 +90,14 @@ switch $part {
     set instances [llength [get_cells *]]
     if {!$instances} { error "$netlist links with no instance" }
     puts "$part netlist: $instances instances, [llength [get_ports *]] ports"
-    set ::clock_tree_built 1
     set mode [expr {$part eq "logic" ? "func" : "shift"}]
-    read_sdc [need $views/${design}_$mode.sdc]
+    # The constraints must read alone, as in a parent's timing tool: a file that they source stops the read-back.
+    rename ::source ::readback_source
+    proc ::source {args} { error "the constraints source [lindex $args end]" }
+    set failed [catch { read_sdc [need $views/${design}_$mode.sdc] } message]
+    rename ::source {}
+    rename ::readback_source ::source
+    if {$failed} { error $message }
     if {[llength [all_clocks]] != 2} { error "$views/${design}_$mode.sdc gives [llength [all_clocks]] clocks" }
     foreach corner {SS TT FF} {
       read_spef -corner $corner [need $views/${design}_$corner.spef]
@@ -105,6 +110,20 @@ switch $part {
     set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} { error "no timed path in $mode mode" }
     puts [format "setup WNS at SS in %s mode: %.1f ps" $mode [sta::time_sta_ui [[lindex $ends 0] slack]]]
+
+    # SLACK AT EACH CORNER
+    set figures [open $views/logs/slack_$mode.txt w]
+    foreach corner {SS TT FF} {
+      foreach side {max min} {
+        foreach {paths options} [list all {} inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+          set ends [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+            -sort_by_slack {*}$options]
+          set slack [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
+          puts $figures "$corner $side $paths $slack"
+        }
+      }
+    }
+    close $figures
   }
   layout {
     # ROUTED DEF
