@@ -80,7 +80,11 @@ $(FLOW)/5_1_global_route.odb: $(FLOW)/4_cts.odb $(call content,flow/global_route
 $(FLOW)/5_2_route.odb: $(FLOW)/5_1_global_route.odb $(call content,flow/detail_route.tcl $(FLOW_SCRIPTS))
 	$(call run_layout,flow/detail_route.tcl,$(FLOW)/logs/5_2_route.log)
 
-$(FLOW)/6_final.odb: $(FLOW)/5_2_route.odb $(call content,flow/final.tcl $(FLOW_SCRIPTS))
+$(FLOW)/5_3_vt_swaps.txt: $(FLOW)/5_2_route.odb $(call content,flow/vt_swap.tcl $(FLOW_SCRIPTS))
+	$(call run_layout,flow/vt_swap.tcl,$(FLOW)/logs/5_3_vt_swap.log)
+	@grep -E '^vt swap' $(FLOW)/logs/5_3_vt_swap.log
+
+$(FLOW)/6_final.odb: $(FLOW)/5_3_vt_swaps.txt $(call content,flow/final.tcl $(FLOW_SCRIPTS))
 	$(call run_layout,flow/final.tcl,$(FLOW)/logs/6_final.log)
 	@grep -E 'setup wns' $(FLOW)/logs/6_final.log
 

@@ -78,3 +78,7 @@ set hold_margin 3
 set global_route_adjustment 0.25
 # No margin: the routed extraction reads the worst ends 6 to 12 ps slower than sign-off (run 009).
 set setup_margin_routed 0
+# LVT cells on paths under this slack (ps) at the router's extraction go to SLVT after routing. That extraction
+# reads the worst ends 6 to 12 ps slower than sign-off (run 009), so a target of zero leaves that much in hand.
+set vt_swap_target 0
+set vt_swap_rounds 4

@@ -5,6 +5,22 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
+# THRESHOLD SWAPS
+# LVT cells that flow/vt_swap.tcl chose on the routed layout take their SLVT twins, of the same layout.
+set block [ord::get_db_block]
+set swaps 0
+foreach line [split [read [set list [open $out/5_3_vt_swaps.txt]]] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  set twin [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $twin eq "NULL"} { error "threshold swap list: no $name or $master" }
+  $inst swapMaster $twin
+  incr swaps
+}
+close $list
+puts "$swaps cells swapped to SLVT"
+
 # FILL
 # Rows next to SLVT cells take SLVT fillers.
 set fillers {}
