@@ -418,8 +418,9 @@ doc/images/layout.png: $(FLOW)/6_final.odb $(call content,flow/picture.tcl)
 	convert $(FLOW)/layout_full.png -resize 900x -colors 128 $@
 
 # CHECKS
+EARLY_JOBS ?= 4
 early: $(FLOW)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.def -j $(EARLY_JOBS)
 
 # The netlist of the stitched global placement by default; EQUIVALENCE_STAGE=3_place proves the repaired one.
 EQUIVALENCE_STAGE ?= 3_2_stitch
@@ -446,13 +447,62 @@ flow-checks:
 
 OWN := scripts/own_check.sh
 
+# LANDING CHECKS
+# Each landing check is a step of its own. make test starts every step as soon as the steps it needs have passed,
+# lets the others finish when one fails, and prints each step's start, end and seconds from build/ci/steps.txt.
+CI := build/ci
+CI_FLOW_STEPS := flow_checks floorplan_check_refuses synthesis placement floorplan_targets early equivalence
+CI_STEPS := model cases function coverage $(CI_FLOW_STEPS)
+
+# Coverage has a sign-off run of its own, so that its simulator builds never wait for a core behind the mutants.
+# It is the longest step: the simulator takes about 10 and 14 minutes on one core for its two builds with line
+# coverage, one after the other.
+CI_FUNCTION_JOBS ?= 4
+CI_COVERAGE_JOBS ?= 4
+
+# The checks of the placed layout take it as the placement step left it (make -o), so that their makes, which run
+# side by side, don't rewrite the same source stamps at once.
+ci_model = $(OWN) model $(MAKE) check-model
+ci_cases = $(OWN) cases $(MAKE) check-cases
+ci_function = $(MAKE) signoff-function SIGNOFF_FUNCTION=lock,design,bench,mutants SIGNOFF_FUNCTION_JOBS=$(CI_FUNCTION_JOBS)
+ci_coverage = $(MAKE) signoff-function SIGNOFF_FUNCTION=coverage SIGNOFF_FUNCTION_OUT=build/signoff/coverage \
+	SIGNOFF_FUNCTION_JOBS=$(CI_COVERAGE_JOBS)
+ci_flow_checks = $(OWN) flow_checks $(MAKE) flow-checks
+ci_floorplan_check_refuses = $(OWN) floorplan_check_refuses $(MAKE) check-floorplan-fails
+ci_synthesis = $(OWN) synthesis $(MAKE) synth
+ci_placement = $(OWN) placement $(MAKE) place
+ci_floorplan_targets = $(OWN) floorplan_targets $(MAKE) check-floorplan -o $(FLOW)/3_place.odb
+ci_early = $(OWN) early $(MAKE) early -o $(FLOW)/3_place.odb
+ci_equivalence = $(OWN) equivalence $(MAKE) equivalence -o $(FLOW)/3_2_stitch.odb
+
+.PHONY: $(addprefix ci-step-,$(CI_STEPS))
+
+ci-step-placement: ci-step-synthesis
+ci-step-floorplan_targets ci-step-early ci-step-equivalence: ci-step-placement
+
+$(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
+	@start=$$(date +%s); $(ci_$*) > $(CI)/$*.log 2>&1; status=$$?; end=$$(date +%s); cat $(CI)/$*.log; \
+	begin=$$(cat $(CI)/start); echo "$* $$((start - begin)) $$((end - begin)) $$status" >> $(CI)/steps.txt; \
+	echo "STEP $* exit $$status after $$((end - start)) s"; exit $$status
+
+# ci_run STEPS
+define ci_run
+@rm -rf $(CI) && mkdir -p $(CI) $(FLOW) && date +%s > $(CI)/start
+@$(MAKE) --no-print-directory -k -j $(words $(1)) -O $(addprefix ci-step-,$(1)); status=$$?; \
+	printf '\n%-24s %7s %7s %7s  %s\n' step start end seconds result; \
+	for step in $(1); do \
+		line=$$(grep "^$$step " $(CI)/steps.txt); \
+		if [ -z "$$line" ]; then printf '%-24s %7s %7s %7s  %s\n' $$step - - - "not run"; continue; fi; \
+		set -- $$line; result=passed; grep -q "^CHECK .* OPEN" $(CI)/$$step.log && result=open; \
+		[ $$4 -eq 0 ] || result="failed (exit $$4)"; \
+		printf '%-24s %7d %7d %7d  %s\n' $$step $$2 $$3 $$(($$3 - $$2)) "$$result"; \
+	done; \
+	echo "wall $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"; \
+	exit $$status
+endef
+
 ci-flow:
-	$(OWN) flow_checks $(MAKE) flow-checks
-	$(OWN) placement $(MAKE) place
-	$(OWN) floorplan_targets $(MAKE) check-floorplan
-	$(OWN) floorplan_check_refuses $(MAKE) check-floorplan-fails
-	$(OWN) early $(MAKE) early
-	$(OWN) equivalence $(MAKE) equivalence
+	$(call ci_run,$(CI_FLOW_STEPS))
 
 # VERIFICATION
 CASE_RUNS := workload conflicts framing splits slots loader backpressure registers malformed random review after_reset interleave
@@ -470,15 +520,14 @@ check-model:
 	python3 model/test_model.py
 
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+SIGNOFF_FUNCTION_OUT ?= build/signoff/function
+SIGNOFF_FUNCTION_JOBS ?= 8
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/function -j 8
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_FUNCTION_OUT) -j $(SIGNOFF_FUNCTION_JOBS)
 
 test:
-	$(OWN) model $(MAKE) check-model
-	$(OWN) cases $(MAKE) check-cases
-	$(MAKE) signoff-function
-	$(MAKE) ci-flow
-	@echo "all landing checks ran"
+	$(call ci_run,$(CI_STEPS))
+	@echo "every landing check passed"
 
 clean-flow:
 	rm -rf $(FLOW)
