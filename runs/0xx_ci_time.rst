@@ -60,9 +60,20 @@ below and the exit status of the steps.
   ``CI_COVERAGE_JOBS``, ``EARLY_JOBS``), 8 for synthesis, the layout stages and
   the equivalence check, as their scripts set them.
 
-The failure path was tried with the synthesis step forced to exit 3: the other
-steps ran to their end, placement and the three steps behind it were listed as
-not run, and ``make test`` exited 2.
+The failure path was tried twice. With the synthesis step forced to exit 3,
+the other steps ran to their end, placement and the three steps behind it were
+listed as not run, and ``make test`` exited 2. In a scratch clone with two real
+faults (the workload case drawn from another seed, and one bad input of the
+flow checks no longer read), the short steps alone gave::
+
+  FAIL unconstrained endpoint: the check did not stop the flow
+  tests/cases/workload differs from the model
+
+  step                       start     end seconds  result
+  model                          0       7       7  passed
+  cases                          0       4       4  failed (exit 2)
+  flow_checks                    0       1       1  failed (exit 2)
+  floorplan_check_refuses        0       1       1  passed
 
 Result
 ------
@@ -117,5 +128,5 @@ Open
   it. Shorter builds need the long ``always_comb`` blocks of ``hdp_beat_scan``
   and ``hdp_pass_scan`` split, an RTL change with its own verification, or a
   sign-off command that runs its two builds side by side.
-- A real check failing beside the others was not tried, only the forced exit
-  of one step.
+- A failing check was tried on the short steps only. No long step (coverage,
+  mutants, synthesis) was made to fail.
