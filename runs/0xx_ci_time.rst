@@ -95,23 +95,28 @@ A clean clone of commit 429a24a, run as CI runs it (empty ``HOME``, only
   equivalence                  669     782     113  passed
   wall 1480 s
 
-==============================  ============  ============
-figure                          before        after
-==============================  ============  ============
-wall time of ``.ci/run``        42.1 min      24.7 min
+A second clean clone (commit a3e3d1b, the same Makefile) took 1393 s: coverage
+1392 s (its two builds 772 and 568 s), the other function groups 583 s,
+synthesis 594 s, placement 41 s, early run 238 s, equivalence 106 s.
+
+==============================  ============  =========================
+figure                          before        after (first clone)
+==============================  ============  =========================
+wall time of ``.ci/run``        42.1 min      24.7 min (second: 23.2)
 coverage                        1656 s        1480 s
 mutants                         562 s (-j 8)  632 s (-j 4)
 bench                           134 s (-j 8)  131 s (-j 4)
 early sign-off run              169 s         263 s (-j 4)
 CPU time, user and system       93.7 min      93.3 min
-==============================  ============  ============
+==============================  ============  =========================
 
 The synthesized netlist and the placed DEF equal those of the release build
 byte for byte (81,971 cells, WNS -6.7 ps and TNS -10.4 ps after placement), the
 floorplan check passes 27,640 items and the stitched netlist is proved equal to
-the RTL. The machine was shared: other work kept 6 of its 15 cores busy on
-average, and the load average stood at about 10. Our own steps used 3.8 cores on
-average and 9.8 at most (15 s samples).
+the RTL, in both clones. The machine was shared: in both runs other work kept
+about 6 of its 15 cores busy on average, and the load average stood at about
+10 to 11. Our own steps used 3.8 cores on average and 9.8 at most (15 s
+samples).
 
 From 932 s on, only the second coverage build runs. Coverage, and not the
 mutants, sets the wall time. The mutants take 632 s on 4 cores and 562 s on 8,
@@ -123,9 +128,9 @@ we kept 4.
 Open
 ----
 
-- CI takes 24.7 minutes, not 20. Two single-threaded coverage builds, about
-  24 minutes together, set the floor, and no order of the checks can go below
-  it. Shorter builds need the long ``always_comb`` blocks of ``hdp_beat_scan``
+- CI takes 23 to 25 minutes, not 20. Two single-threaded coverage builds,
+  22 to 24 minutes together, set the floor, and no order of the checks can go
+  below it. Shorter builds need the long ``always_comb`` blocks of ``hdp_beat_scan``
   and ``hdp_pass_scan`` split, an RTL change with its own verification, or a
   sign-off command that runs its two builds side by side.
 - A failing check was tried on the short steps only. No long step (coverage,
