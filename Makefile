@@ -573,6 +573,7 @@ ci_equivalence = $(OWN) equivalence $(MAKE) equivalence -o $(FLOW)/3_2_stitch.od
 .PHONY: $(addprefix ci-step-,$(CI_STEPS))
 
 ci-step-placement: ci-step-synthesis
+ci-step-gate_enables_refuse: ci-step-gate_enables
 ci-step-floorplan_targets ci-step-early ci-step-equivalence: ci-step-placement
 
 $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:
