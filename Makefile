@@ -221,9 +221,11 @@ power-sources: $(FLOW)/6_final.odb
 
 # B0 ECO
 # B0 is the routed A0 with hold and data transition repaired under B0's constraints, which are A0's with the patches
-# in eco/. The ECO sizes and buffers only; the clock tree, macros and pins stay as A0 has them.
+# in eco/. The ECO sizes and buffers only; the clock tree, macros and pins stay as A0 has them. It stops, and writes
+# no B0, where setup at SS would end under B0_SETUP_MARGIN_PS.
 B0 := build/b0
 B0_BUDGET_PCT ?= 4
+B0_SETUP_MARGIN_PS ?= 0
 B0_THREADS ?= 4
 B0_SDC := $(B0)/func.sdc $(B0)/shift.sdc
 
@@ -236,8 +238,24 @@ $(B0)/6_final.odb: $(FLOW)/6_final.odb $(FLOW)/6_final.spef $(B0_SDC) $(call con
 	cp $(FLOW)/6_final.odb $(B0)/a0_final.odb
 	FLOW_OUT=$(B0) SDC_FUNC=$(B0)/func.sdc FLOW_THREADS=$(B0_THREADS) B0_START=$(B0)/a0_final.odb B0_SDC=$(B0)/func.sdc \
 		B0_SPEF=$(FLOW)/6_final.spef B0_REPORT=$(B0)/reports/b0_eco.txt B0_BUDGET_PCT=$(B0_BUDGET_PCT) \
+		B0_SETUP_MARGIN_PS=$(B0_SETUP_MARGIN_PS) \
 		$(LAYOUT) eco/b0_eco.tcl > $(B0)/logs/b0_eco.log 2>&1 || { tail -40 $(B0)/logs/b0_eco.log; exit 1; }
-	@grep -E '^(A0|B0): ' $(B0)/logs/b0_eco.log
+	@grep -E '^(A0|B0): |^setup guard' $(B0)/logs/b0_eco.log
+
+# A margin of 50 ps, which A0 itself misses, must stop the ECO with a setup MISS before B0 is written.
+.PHONY: b0-setup-guard-fails
+B0_BAD := build/b0_setup_bad
+b0-setup-guard-fails: $(FLOW)/6_final.odb $(FLOW)/6_final.spef $(B0)/func.sdc
+	rm -rf $(B0_BAD) && mkdir -p $(B0_BAD)/logs $(B0_BAD)/reports
+	@FLOW_OUT=$(B0_BAD) SDC_FUNC=$(B0)/func.sdc FLOW_THREADS=$(B0_THREADS) B0_START=$(FLOW)/6_final.odb \
+		B0_SDC=$(B0)/func.sdc B0_SPEF=$(FLOW)/6_final.spef B0_REPORT=$(B0_BAD)/reports/b0_eco.txt \
+		B0_BUDGET_PCT=$(B0_BUDGET_PCT) B0_SETUP_MARGIN_PS=50 \
+		$(LAYOUT) eco/b0_eco.tcl > $(B0_BAD)/logs/b0_eco.log 2>&1; status=$$?; \
+	grep -E '^A0: |MISS' $(B0_BAD)/logs/b0_eco.log; \
+	if [ $$status -ne 0 ] && grep -q 'MISS B0 setup: A0 reads .* under the 50.00 ps' $(B0_BAD)/logs/b0_eco.log \
+		&& [ ! -e $(B0_BAD)/6_final.odb ] && [ ! -e $(B0_BAD)/reports/b0_eco.txt ]; then \
+		echo "the B0 ECO refused a setup margin of 50 ps and wrote no B0"; \
+	else echo "the B0 ECO did not refuse a setup margin of 50 ps (exit $$status)"; exit 1; fi
 
 $(B0)/6_final.v: $(B0)/6_final.odb $(call content,flow/netlist.tcl)
 	FLOW_OUT=$(B0) NETLIST_STAGE=6_final $(LAYOUT) flow/netlist.tcl > $(B0)/logs/6_final_netlist.log 2>&1 \
@@ -398,6 +416,7 @@ signoff:
 	$(OWN) b0_sizing_refuses $(MAKE) b0-sizing-fails || status=1; \
 	$(OWN) b0_equivalence $(MAKE) b0-equivalence || status=1; \
 	$(OWN) b0_equivalence_refuses $(MAKE) b0-equivalence-fails || status=1; \
+	$(OWN) b0_setup_guard_refuses $(MAKE) b0-setup-guard-fails || status=1; \
 	exit $$status
 
 floorplan: $(FLOW)/2_1_floorplan.odb

@@ -1,4 +1,5 @@
-source [file join [file dirname [info script]] .. flow common.tcl]
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir .. flow common.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
@@ -9,9 +10,12 @@ set sdc_file [setting B0_SDC]
 set spef_file [setting B0_SPEF]
 set report_file [setting B0_REPORT]
 set budget_pct [setting B0_BUDGET_PCT]
+set setup_margin [setting B0_SETUP_MARGIN_PS]
+if {![string is double -strict $setup_margin]} { error "bad setup margin $setup_margin" }
 foreach file [list $start_db $sdc_file $spef_file] {
   if {![file readable $file]} { error "input missing: $file" }
 }
+file delete $report_file $out/6_final.odb $out/6_final.def
 set began [clock seconds]
 
 # B0 REPAIR SETTINGS
@@ -22,6 +26,7 @@ set hold_margin_b0 2
 set rounds 4
 
 # A0 LAYOUT
+# A0's parasitics are those of flow/extract.tcl, which extracts as sign-off does and serves both corners.
 read_libraries $corners
 read_db $start_db
 set ::clock_tree_built 1
@@ -29,7 +34,6 @@ read_constraints $sdc_file
 set_wire_values
 tool_hook effort
 set_propagated_clock [all_clocks]
-# The same extraction as sign-off's, with the via resistance, serves both corners.
 foreach corner $corners {
   read_spef -corner $corner $spef_file
 }
@@ -71,6 +75,10 @@ foreach inst [$block getInsts] {
 }
 set before [figures]
 puts "A0: $instances instances, $before"
+if {[dict get $before setup] < $setup_margin} {
+  error [format "MISS B0 setup: A0 reads %.2f ps at SS, under the %.2f ps that B0 must keep" \
+    [dict get $before setup] $setup_margin]
+}
 
 # FROZEN OBJECTS
 # The clock tree with its sinks and the macros keep their cells and places: nothing on a clock net is resized,
@@ -225,18 +233,90 @@ proc count_changes {} {
   }
 }
 
+# EXTRACTION OF EACH ROUND
+# The router's extraction reads about 10% more capacitance than sign-off's, which put the worst setup ends of the
+# release B0 8 ps below sign-off (run 019). Each rerouted layout is therefore extracted by flow/extract.tcl, as
+# sign-off extracts it, and read back for both corners.
+proc read_round_extraction {round} {
+  global out corners eco_dir
+  set ::env(EXTRACT_DEF) $out/b0_round.def
+  set ::env(EXTRACT_SPEF) $out/b0_round.spef
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -no_init -exit [file join $eco_dir .. flow extract.tcl] >& $out/logs/b0_extract_$round.log
+  foreach corner $corners {
+    read_spef -corner $corner $::env(EXTRACT_SPEF)
+  }
+  file delete $::env(EXTRACT_DEF)
+}
+
+# SETUP GUARD
+# Setup ends at SS in functional mode under the margin
+proc setup_misses {} {
+  global setup_margin
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    if {[sta::time_sta_ui [$end slack]] < $setup_margin} { lappend ends $end }
+  }
+  return $ends
+}
+
+# A cell that the ECO resized on a net of such a path, as driver or as load, gets A0's cell back and is left
+# alone from then on, so that the slew repair buffers its net instead. A cell that only setup resized keeps its size.
+proc take_back_resizes {} {
+  global start taken_back sized_for_setup
+  set found [dict create]
+  foreach end [setup_misses] {
+    foreach pin [[$end path] pins] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        foreach inst [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]] {
+          set name [get_full_name $inst]
+          if {![dict exists $start $name] || [dict exists $sized_for_setup $name]} continue
+          set master [lindex [dict get $start $name] 0]
+          if {[get_property $inst ref_name] ne $master} { dict set found $name [list $inst $master] }
+        }
+      }
+    }
+  }
+  dict for {name change} $found {
+    lassign $change inst master
+    if {![replace_cell $inst [get_lib_cells $master]]} { error "$name can't take $master back" }
+    [[ord::get_db_block] findInst $name] setDoNotTouch 1
+    lappend taken_back $name
+  }
+  if {[dict size $found]} { puts "setup guard: [dict size $found] resized cells take A0's size again" }
+}
+
+# Ends still under the margin after the round's repair are mended by resizing alone.
+proc resize_for_setup {} {
+  global start setup_margin sized_for_setup setup_resized
+  if {![llength [setup_misses]]} return
+  set places [snapshot]
+  repair_timing -setup -setup_margin $setup_margin -sequence size -skip_last_gasp -skip_placing_again
+  set resized [lindex [changes $places] 1]
+  foreach inst $resized {
+    set name [$inst getName]
+    dict set setup_resized $name 1
+    if {[lindex [dict get $places $name] 0] eq [lindex [dict get $start $name] 0]} { dict set sized_for_setup $name 1 }
+  }
+  puts "setup guard: [llength $resized] cells resized for setup"
+}
+
 # REPAIR ROUNDS
-# The first round times A0's wires as sign-off extracted them and new nets on estimates. Later rounds time the
-# router's extraction of the rerouted layout, which reads the new nets a little slower than sign-off's, and end
-# once a round changes nothing.
+# The first round times A0's wires as extracted for sign-off and new nets on estimates, and each later round the
+# extraction of the layout rerouted in the round before. The rounds end once one changes nothing.
 set start [snapshot]
+set taken_back {}
+set sized_for_setup [dict create]
+set setup_resized [dict create]
 remove_fillers
 set rerouted [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {$round > 1} { extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing }
   set places [snapshot]
   global_route -start_incremental
+  take_back_resizes
   repair
+  resize_for_setup
   legalize $places
   set round_changes [concat {*}[changes $places]]
   puts "round $round: [llength $round_changes] instances changed"
@@ -247,10 +327,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   count_changes
   foreach name [reroute $round_changes] { dict set rerouted $name 1 }
+  read_round_extraction $round
 }
 count_changes
 foreach {object status} $held {
   $object setPlacementStatus $status
+}
+
+# B0 CHECKS
+# The last extraction is of B0's routed wires, and fillers change none of them.
+set after [figures]
+puts "B0: $after"
+if {[dict get $after setup] < $setup_margin} {
+  error [format "MISS B0 setup: B0 reads %.2f ps at SS, under the %.2f ps that it must keep (A0 %.2f ps)" \
+    [dict get $after setup] $setup_margin [dict get $before setup]]
+}
+foreach {key figure} {hold "hold at FF" hold_shift "hold at FF in shift mode"} {
+  if {[dict get $after $key] < 0} { error [format "MISS B0 %s: %.2f ps" $figure [dict get $after $key]] }
+}
+foreach {key mode} {slew functional slew_shift shift} {
+  if {[dict get $after $key]} { error "MISS B0 transition: [dict get $after $key] pins over the limit in $mode mode" }
 }
 
 # FILL AND SUPPLIES
@@ -267,11 +363,7 @@ check_placement -verbose
 
 save_stage 6_final
 
-# B0 FIGURES
-# Timed on the router's own extraction, which leaves out the via resistance: the transition check and sign-off
-# give the figures that count.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-set after [figures]
+# B0 REPORT
 set report [open $report_file w]
 puts $report "a0_instances $instances"
 puts $report "budget_pct $budget_pct"
@@ -283,6 +375,9 @@ puts $report "touched $touched"
 puts $report [format "touched_pct %.3f" $touched_pct]
 puts $report "nets_rerouted [dict size $rerouted]"
 puts $report "rounds [expr {min($round, $rounds)}]"
+puts $report "setup_margin_ps $setup_margin"
+puts $report "setup_taken_back [llength $taken_back]"
+puts $report "setup_resized [dict size $setup_resized]"
 foreach {key name} {setup setup_wns_ps hold hold_wns_ps slew slew_violations hold_shift hold_wns_shift_ps
     slew_shift slew_violations_shift} {
   puts $report [format "a0_%s %s" $name [dict get $before $key]]
