@@ -67,7 +67,9 @@ set trunk_step 125
 set trunk_reach 0
 set trunk_inset 3
 set clock_inner_slew 40
-# Flow and sign-off read the same hold at FF (run 009). The margin keeps hold met under B0's 5 ps more uncertainty.
+# Hold is repaired 3 ps past the uncertainty, since the router's extraction reads hold at FF up to 1.7 ps above
+# sign-off (runs 009, 015, 017). B0's 5 ps more is left to its ECO, which padded 73 ends in run 012 and none in
+# run 018: a 10 ps margin here gave 26,588 hold buffers at the tree against 9,608 (run 007).
 set hold_margin 3
 
 # ROUTING
