@@ -20,7 +20,10 @@ proc hook_balance_clock_tree {} {
   repair_clock_tree -max_skew 60
 }
 
-# Repair of setup, hold and limits on extracted wires, routing each round again. Slews keep a quarter in hand.
+# Repair of setup, hold and limits on extracted wires, routing each round again. Slews aim at B0's 90 ps, a quarter
+# under A0's limit, so that B0's ECO finds fewer pins to mend. On the release layout the tool takes 8% of that
+# (RCX-0939) and routes the same layout as with 8; without a margin A0 left 1,257 data pins over 90 ps at SS
+# against 761, and B0 touched 337 instances against 309 (run 019).
 proc hook_routed_repair {setup_margin hold_margin route_args} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_args \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] -design_args {-slew_margin 25}
