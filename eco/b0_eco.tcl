@@ -60,13 +60,16 @@ proc worst {side corner} {
   return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
-# Setup in functional mode, hold and slew violations in both
+# Setup in functional mode, hold and slew violations in both. Under case analysis the test enables' nets have no
+# slew, so their trees are counted once more with both enables free.
 proc figures {} {
   set_case_analysis 1 [get_ports {scan_en scan_mode}]
   set shift [list [worst min fast] [slew_violations]]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set enables [slew_violations]
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   dict create setup [worst max slow] hold [worst min fast] slew [slew_violations] \
-    hold_shift [lindex $shift 0] slew_shift [lindex $shift 1]
+    hold_shift [lindex $shift 0] slew_shift [lindex $shift 1] slew_enables $enables
 }
 
 set instances 0
@@ -345,8 +348,8 @@ if {[dict get $after setup] < $setup_margin} {
 foreach {key figure} {hold "hold at FF" hold_shift "hold at FF in shift mode"} {
   if {[dict get $after $key] < 0} { error [format "MISS B0 %s: %.2f ps" $figure [dict get $after $key]] }
 }
-foreach {key mode} {slew functional slew_shift shift} {
-  if {[dict get $after $key]} { error "MISS B0 transition: [dict get $after $key] pins over the limit in $mode mode" }
+foreach {key mode} {slew "functional mode" slew_shift "shift mode" slew_enables "with the test enables free"} {
+  if {[dict get $after $key]} { error "MISS B0 transition: [dict get $after $key] pins over the limit $mode" }
 }
 
 # FILL AND SUPPLIES
@@ -379,7 +382,7 @@ puts $report "setup_margin_ps $setup_margin"
 puts $report "setup_taken_back [llength $taken_back]"
 puts $report "setup_resized [dict size $setup_resized]"
 foreach {key name} {setup setup_wns_ps hold hold_wns_ps slew slew_violations hold_shift hold_wns_shift_ps
-    slew_shift slew_violations_shift} {
+    slew_shift slew_violations_shift slew_enables slew_violations_enables_free} {
   puts $report [format "a0_%s %s" $name [dict get $before $key]]
   puts $report [format "b0_%s %s" $name [dict get $after $key]]
 }
