@@ -680,3 +680,68 @@ Each check must refuse a broken copy. The scan check gets a netlist with
 ``scan_in[3]`` and ``scan_in[4]`` swapped and the SI of the 1000th flip-flop of
 chain 9 tied low, and exactly chains 3, 4 and 9 must fail. The reset check
 gets an RTL copy in which ``m_rec_tvalid`` has lost its reset.
+
+B0 ECO
+------
+
+B0 takes 10 ps of hold uncertainty in place of 5 ps and a data transition
+limit of 90 ps in place of 120 ps. Its constraints are A0's with these two
+lines changed by the patches in ``eco/``. The ECO (``eco/b0_eco.tcl``) starts
+from a copy of A0's routed database and only sizes cells and adds buffers. The
+clock trees with their sinks, the macros and the pins are frozen, and at most
+4% of A0's instances may be touched.
+
+Each round repairs transition with 15% in hand and hold with a 2 ps margin,
+first in functional mode and then under the shift mode's case analysis, and
+then the two test enable trees with their case analysis lifted. The new and
+resized cells are legalized with every other cell locked, their nets are
+routed again and the layout is extracted again. The rounds end when one
+changes nothing, after four at most.
+
+Setup guard
+~~~~~~~~~~~
+
+B0 must meet setup at SS as A0 does, and its repairs can cost setup. On the
+release layout one inverter that the transition repair enlarged, a load on a
+net of the S1 loop, took 1.2 ps from the worst ends (run 019). The ECO
+therefore times every round as sign-off will. Each routed round is written to
+DEF and extracted by ``flow/extract.tcl``, which reads setup at SS within
+0.2 ps of sign-off on both release layouts. The router's own extraction counts
+the via resistance as well, but it gives about 10% more capacitance and read
+the release B0 8 ps below sign-off (-5.3 against +2.8 ps), so the ECO does not
+time on it (run 019).
+
+Before each round's repair we look for setup ends at SS in functional mode
+under the margin (``B0_SETUP_MARGIN_PS``, 0 by default):
+
+* every cell that the ECO resized on a net of such a path, as driver or as
+  load, gets its A0 size back and is held, so that the transition repair
+  buffers its net instead;
+* ends still under the margin after the round's repair are resized, with no
+  buffer added and the clock tree left as it is.
+
+The ECO stops with a ``MISS`` line and writes no B0 where A0 already reads
+setup under the margin, or where the extraction of the last round reads setup
+under the margin, hold under zero at FF in either mode, or a pin over the
+transition limit. Transition is also counted with both test enables free,
+since the timer gives their nets no slew under case analysis. The report
+(``build/b0/reports/b0_eco.txt``) gives setup, hold and transition for A0 and
+B0 on the same extraction, and the cells taken back and resized. ``make
+b0-setup-guard-fails`` must see the ECO refuse a 50 ps margin.
+
+=================================  ======================  ======================
+figure                             release 1.0 (run 018)   with the guard (019)
+=================================  ======================  ======================
+instances touched                  349 (0.33%)             309 (0.29%)
+rounds                             4                       3
+the ECO's setup reading of B0      -5.3 ps                 +2.6 ps
+sign-off setup at SS               +2.8 ps                 +2.8 ps
+sign-off hold at FF, 10 ps         +4.1 ps                 +4.1 ps
+worst data slew at sign-off        76.3 ps                 76.3 ps
+ECO run time, 4 threads            about 1 min             about 3 min
+=================================  ======================  ======================
+
+Rounds after the first read fewer pins over the transition target on the
+lighter extraction, so the ECO touches fewer cells. At the default margin the
+guard had nothing to do. With a margin of 3.82 ps it took back the inverter
+above, and B0 read +3.84 ps against A0's +3.83 ps.

@@ -181,3 +181,13 @@ views are estimates.
      - none
      - 0 (deck: stock classes only)
      - 17,858 um2 of cells, 11,517 macros; B0 0.33% touched
+   * - `019 <019_b0_setup_guard.rst>`_
+     - 01479c4
+     - B0 ECO with the setup guard on the release A0; sign-off slack,
+       electrical and frozen on B0
+     - +2.8 (sign-off, B0)
+     - 0
+     - +4.1 (sign-off, FF, 10 ps)
+     - not read
+     - 0 (router)
+     - 309 instances touched (0.29%)
