@@ -300,6 +300,7 @@ proc resize_for_setup {} {
   foreach inst $resized {
     set name [$inst getName]
     dict set setup_resized $name 1
+    if {![dict exists $start $name]} continue
     if {[lindex [dict get $places $name] 0] eq [lindex [dict get $start $name] 0]} { dict set sized_for_setup $name 1 }
   }
   puts "setup guard: [llength $resized] cells resized for setup"
