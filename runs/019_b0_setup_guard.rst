@@ -46,7 +46,7 @@ the S1 loop path from ``p2_lf[0]`` to ``p3_end_state[103]``. The net went from
 Fix
 ---
 
-Commits 7a95ca2 and 01479c4. Every round of the ECO ends with the routed
+Commits 7a95ca2, 01479c4 and 10d6433. Every round of the ECO ends with the routed
 layout written to DEF, extracted by ``flow/extract.tcl`` and read back for
 both corners. Before the next repair the ECO finds the setup ends at SS under
 ``B0_SETUP_MARGIN_PS`` (0 by default). Each cell that it resized on a net of
@@ -106,7 +106,7 @@ input                          margin  result
 =============================  ======  ============================================
 release A0                     3 ps    one cell resized for setup in round 1;
                                        B0 +3.23 ps, ``_128228_`` ended as
-                                       ``INVxp67`` (1)
+                                       ``INVxp67``
 release A0                     3.82    round 2 took ``_128228_`` back to
                                        ``INVxp33`` and buffered its net; B0
                                        +3.84 ps against A0's +3.83 ps, 309
@@ -118,9 +118,8 @@ A0, SPEF capacitance x 0.6     5 ps    A0 read +28.98 ps; the rounds, on true
 ``make b0-setup-guard-fails``  50 ps   MISS before any change, no B0 written, 9 s
 =============================  ======  ============================================
 
-(1) With an earlier state of the script, which also kept from being taken
-back a cell resized for setup after the transition repair. Nothing was taken
-back in this run.
+The 3 ps run is of commit 10d6433, the others of 01479c4, which differs only
+where the setup sizing meets a buffer that the ECO added.
 
 The two stops, as the ECO's log gives them::
 
