@@ -289,7 +289,10 @@ Release 1.1 review
        the register clock pins.
      - the clock tree check (insertion, skew and clock slew at every corner)
        and setup and hold at sign-off on the release 1.1 layout, figures in
-       run 020. RESULT-P2: the outcome is not entered yet.
+       run 020. On the release 1.1 layout the insertion delay is 324.0 ps
+       and the skew 39.6 ps over register and macro clock pins at SS (313.2
+       and 50.0 ps at release 1.0), the clock slew 53.1 ps, and sign-off
+       reads setup +7.3 ps at SS and hold +10.3 ps at FF.
    * - P3
      - The requirements ship A0 as closed and take B0 from it with the RTL
        unchanged. The gates change the RTL after the freeze.

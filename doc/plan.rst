@@ -729,6 +729,21 @@ and its clock arrivals read 2 to 4 ps below sign-off's (run 009). The
 clock-tree figures of the project's own check come from an OpenROAD extraction
 of the final DEF with the same via resistance (``flow/extract.tcl``).
 
+Setup after routing
+~~~~~~~~~~~~~~~~~~~
+
+The router's repair sizes cells and adds buffers but keeps each cell's
+threshold voltage. After it, the LVT cells on the data paths of every end under
+0 ps at the router's extraction are swapped to their SLVT twins
+(``flow/vt_swap.tcl``, in up to four rounds). The two flavours share their
+layout, so no cell or wire moves, and the final stage applies the list before
+the fill. The capturing register keeps its flavour, since an SLVT scan
+flip-flop needs about 6 ps more setup time. A swap that leaves a hold end at FF
+under the 3 ps margin is taken back. The router's extraction reads the worst
+ends 6 to 12 ps slower than sign-off (run 009), so a target of zero leaves that
+much in hand. On the release 1.1 layout 471 cells were swapped, and setup at
+the router's extraction went from -11.2 to +0.1 ps (run 020).
+
 Scan chains and hold
 ~~~~~~~~~~~~~~~~~~~~
 

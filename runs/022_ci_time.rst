@@ -1,4 +1,4 @@
-Run 0xx: landing checks side by side
+Run 022: landing checks side by side
 ====================================
 
 ``.ci/run`` took 42.1 and 41.5 minutes on two clean checkouts of release 1.0,
