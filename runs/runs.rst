@@ -181,6 +181,25 @@ views are estimates.
      - none
      - 0 (deck: stock classes only)
      - 17,858 um2 of cells, 11,517 macros; B0 0.33% touched
+   * - `019 <019_power_baseline.rst>`_
+     - 20041b2
+     - release 1.0's power split by group (no layout built)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 119.8 mW at TT, 41.4 of it at the SRAM clock pins (estimate)
+   * - `020 <020_sram_clock_gates.rst>`_
+     - a2d36d0
+     - SRAM clock gates: four layouts to the final stage, sign-off slack,
+       power, electrical and clocks on the last, on the fixed outline
+     - +7.3 (sign-off); -9.5 on the first layout
+     - 0
+     - +10.3 (sign-off, FF)
+     - not read
+     - 0 (router)
+     - 17,711 um2 of cells, 57.6% utilization; 82.0 mW at TT (estimate)
    * - `021 <021_b0_setup_guard.rst>`_
      - 01479c4
      - B0 ECO with the setup guard on the release A0; sign-off slack,
@@ -191,3 +210,13 @@ views are estimates.
      - not read
      - 0 (router)
      - 309 instances touched (0.29%)
+   * - `022 <022_ci_time.rst>`_
+     - a3e3d1b
+     - landing checks side by side on two clean checkouts (23.2 and 24.7
+       minutes, from 42.1)
+     - -6.7 (placement, as release 1.0)
+     - -10.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
