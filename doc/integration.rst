@@ -6,9 +6,10 @@ revisions. A0 is the block as closed. B0 is A0 with a hold and transition ECO
 for the revised aging guidance (10 ps hold uncertainty, 90 ps maximum data
 transition); it keeps A0's outline, pins, clock tree and SRAMs. Both have the
 ports, registers and behaviour of the Gallery-HDP interface. Figures are from
-the release 1.0 layouts of run 018 (A0 and B0 of the frozen RTL at 4eaf385,
-synthesized at the highest effort) unless a row names another run. Every figure on a path through an SRAM rests on the typical-only
-SRAM views and is an estimate.
+the release 1.1 layouts of run 023 (A0 and B0 of the RTL frozen again at
+d5a22fb, with a clock gate at each SRAM) unless a row names another run. The
+outline and the pins are those of release 1.0, unchanged. Every figure on a
+path through an SRAM rests on the typical-only SRAM views and is an estimate.
 
 Outline and pins
 ----------------
@@ -54,16 +55,23 @@ the routed layout, with the kit's via resistance):
 ========  ======  ========  ========  ========
 clock     corner  earliest  mean      latest
 ========  ======  ========  ========  ========
-core_clk  SS      263.2 ps  295.3 ps  313.2 ps
-core_clk  TT      206.6 ps  233.4 ps  246.7 ps
-core_clk  FF      176.4 ps  201.1 ps  212.5 ps
-reg_clk   SS      92.8 ps   93.8 ps   94.5 ps
-reg_clk   TT      73.1 ps   74.0 ps   74.6 ps
-reg_clk   FF      62.5 ps   63.4 ps   64.2 ps
+core_clk  SS      284.4 ps  305.6 ps  324.0 ps
+core_clk  TT      223.2 ps  240.1 ps  254.2 ps
+core_clk  FF      189.7 ps  205.6 ps  218.6 ps
+reg_clk   SS      95.8 ps   96.5 ps   99.2 ps
+reg_clk   TT      75.1 ps   75.7 ps   77.7 ps
+reg_clk   FF      64.0 ps   64.7 ps   66.1 ps
 ========  ======  ========  ========  ========
 
-The earliest ``core_clk`` sink is the clock pin of dictionary bank 0; the latest is a
-flow-state register. The two
+These are late arrivals with the constraints' derates over every register and
+SRAM clock pin (``make clock-tree-check`` on run 020's layout, which equals run
+023's). The mean of early and late arrival, which the hand-off constraints
+use, is 283.7 ps at SS, 223.5 ps at TT and 191.7 ps at FF for ``core_clk``.
+
+The earliest ``core_clk`` sink is an output register of the record unit; the
+latest is a read data register of dictionary bank 3. Each SRAM clock pin is
+clocked through a clock gate of its own beside the pin, between 293 and 313 ps
+at SS, and only in the cycles that access the macro. The two
 clocks are asynchronous. Every crossing enters a two-flop synchronizer or a
 register held stable by a synchronized handshake, and the constraints bound
 each crossing to one period of the capturing clock, so the parent needs no
@@ -158,7 +166,7 @@ from the VDD one in x and y (28 points a rail on this die).
 =====================  ===================  =======================
 figure                 value                source
 =====================  ===================  =======================
-power at TT, workload  119.8 mW (estimate)  sign-off power, run 018
+power at TT, workload  82.0 mW (estimate)   sign-off power, run 023
 static IR drop, VDD    1.96% (13.7 mV)      sign-off ir, run 018
 static IR drop, VSS    2.68% (18.8 mV)      sign-off ir, run 018
 =====================  ===================  =======================
