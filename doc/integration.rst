@@ -167,16 +167,16 @@ from the VDD one in x and y (28 points a rail on this die).
 figure                 value                source
 =====================  ===================  =======================
 power at TT, workload  82.0 mW (estimate)   sign-off power, run 023
-static IR drop, VDD    1.96% (13.7 mV)      sign-off ir, run 018
-static IR drop, VSS    2.68% (18.8 mV)      sign-off ir, run 018
+static IR drop, VDD    1.09% (7.6 mV)       sign-off ir, run 023
+static IR drop, VSS    1.56% (10.9 mV)      sign-off ir, run 023
 =====================  ===================  =======================
 
 The drop is the block's own, with ideal supplies at the bump points. The
 parent's drop down to those points adds to it, so the parent's share of the
-3% budget is what the block leaves (about 0.3% on VSS). The worst point of
-both rails is by the north edge, at the clock buffer of an SRAM, about 40 um
-from the nearest VSS point. The SRAM powers are
-the specification's estimates (4, 7 and 2 mW a macro).
+3% budget is what the block leaves (about 1.4% on VSS). The worst VDD point
+is a clock buffer east of the die's centre, and the worst VSS point the
+flow-state macro in the north-west corner, whose read clock runs every cycle.
+The SRAM powers are the specification's estimates (4, 7 and 2 mW a macro).
 
 SRAM views
 ----------
@@ -217,7 +217,7 @@ constraints without their driving cell, one corner a session.
 Open items
 ----------
 
-- None of the sign-off: A0 and B0 give ``SIGNOFF PASS`` in the release run
-  (run 018), and the block's pending list is empty. Setup at SS has 4.0 ps to
-  spare in A0 and 2.8 ps in B0, on the S1 loop; a re-layout can lose it.
+- None of the sign-off: A0 and B0 give ``SIGNOFF PASS`` under the release
+  bars in the release run (run 023), and the block's pending list is empty.
+  Setup at SS has 7.3 ps to spare in A0 and in B0.
 - The SRAM views are typical only (above).

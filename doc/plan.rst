@@ -870,4 +870,6 @@ and its cases are unchanged.
 
 Release 1.1 is therefore a new A0 from the changed RTL. It is frozen again once
 the bench, coverage, mutants and equivalence pass, and B0 is taken again from
-it and proved equal to it.
+it and proved equal to it. The RTL was frozen again at d5a22fb. With the gates the
+power at TT on the workload is 82.0 mW, 4.2 mW of it at the SRAM clock pins
+(run 023, estimate).

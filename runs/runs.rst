@@ -220,3 +220,13 @@ views are estimates.
      - n/a
      - n/a
      - n/a
+   * - `023 <023_release_1_1.rst>`_
+     - 44e8537
+     - release 1.1: make signoff with the release bars from a clean
+       checkout, SIGNOFF PASS on A0 and B0
+     - +7.3 (sign-off); B0 +7.3
+     - 0
+     - +10.3 (sign-off, FF); B0 +5.3 (10 ps)
+     - none
+     - 0 (deck: stock classes only)
+     - 17,711 um2 of cells, 11,517 macros; 82.0 mW; B0 0.51% touched
