@@ -22,6 +22,7 @@
     "rtl/hdp_lookup.sv",
     "rtl/hdp_record.sv",
     "rtl/hdp_value_out.sv",
+    "rtl/hdp_revision.sv",
     "rtl/hdp_regs.sv",
     "rtl/gallery_hdp.sv"
   ],

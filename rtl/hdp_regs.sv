@@ -98,6 +98,15 @@ module hdp_regs #(
         .data_out (ready_synced)
     );
 
+    // REVISION FIELD
+    logic [3:0] revision;
+
+    hdp_revision #(
+        .VALUE (4'd0)
+    ) u_revision (
+        .revision (revision)
+    );
+
     assign local_access = reg_addr < 16'h0010;
 
     always_comb begin
@@ -105,7 +114,7 @@ module hdp_regs #(
         local_err   = 1'b0;
         case (reg_addr)
             16'h0000: local_rdata = ID_VALUE;
-            16'h0004: local_rdata = 32'(SLOTS);
+            16'h0004: local_rdata = {24'd0, revision, 2'd0, 2'(SLOTS)};
             16'h0008: local_rdata = {31'd0, ready_synced};
             default:  local_err   = 1'b1;
         endcase
