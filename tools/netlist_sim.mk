@@ -23,10 +23,10 @@ run_scan_shift = $(call simulate,scan_shift_tb,tb/netlist/scan_shift_tb.sv $(1) 
 # RESET FROM UNKNOWN
 # run_reset_x FILES LOG
 run_reset_x = $(call simulate,reset_x_tb,\
-	$(1) $(SIM_CELLS) $(SIM_MACROS) tb/macros/icg_lvt.v tb/netlist/reset_x_tb.sv,,$(2),RESET)
+	$(1) $(SIM_CELLS) $(SIM_MACROS) tb/macros/icg_lvt.v tb/macros/tie_lvt.v tb/netlist/reset_x_tb.sv,,$(2),RESET)
 
 # GATE ENABLES
 # The testbench of the block under tests/gate_enables.sv, which monitors the SRAM clock gates.
 # run_gate_enables FILES PLUSARGS LOG
 run_gate_enables = $(call simulate,gate_enables_tb,\
-	$(1) $(SIM_MACROS) tb/macros/icg_lvt.v $(SIM_CELLS) tb/gallery_hdp_tb.sv tests/gate_enables.sv,$(2),$(3),GATES)
+	$(1) $(SIM_MACROS) tb/macros/icg_lvt.v tb/macros/tie_lvt.v $(SIM_CELLS) tb/gallery_hdp_tb.sv tests/gate_enables.sv,$(2),$(3),GATES)
