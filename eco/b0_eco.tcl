@@ -1,5 +1,6 @@
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join $eco_dir .. flow common.tcl]
+source [file join $eco_dir eco_timing.tcl]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
@@ -47,29 +48,6 @@ set_global_routing_layer_adjustment $bottom_layer-$top_layer $global_route_adjus
 proc counted {inst} {
   set master [$inst getMaster]
   expr {[$master isBlock] || [$master getType] eq "CORE"}
-}
-
-proc slew_violations {} {
-  with_output_to_variable text { report_check_types -max_slew -violators }
-  regexp -all {\(VIOLATED\)} $text
-}
-
-proc worst {side corner} {
-  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $ends]} { error "no timed path at the $corner corner" }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
-}
-
-# Setup in functional mode, hold and slew violations in both. Under case analysis the test enables' nets have no
-# slew, so their trees are counted once more with both enables free.
-proc figures {} {
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
-  set shift [list [worst min fast] [slew_violations]]
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  set enables [slew_violations]
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  dict create setup [worst max slow] hold [worst min fast] slew [slew_violations] \
-    hold_shift [lindex $shift 0] slew_shift [lindex $shift 1] slew_enables $enables
 }
 
 set instances 0
@@ -237,19 +215,10 @@ proc count_changes {} {
 }
 
 # EXTRACTION OF EACH ROUND
-# The router's extraction reads about 10% more capacitance than sign-off's, which put the worst setup ends of the
-# release B0 8 ps below sign-off (run 021). Each rerouted layout is therefore extracted by flow/extract.tcl, as
-# sign-off extracts it, and read back for both corners.
 proc read_round_extraction {round} {
-  global out corners eco_dir
-  set ::env(EXTRACT_DEF) $out/b0_round.def
-  set ::env(EXTRACT_SPEF) $out/b0_round.spef
-  write_def $::env(EXTRACT_DEF)
-  exec openroad -no_init -exit [file join $eco_dir .. flow extract.tcl] >& $out/logs/b0_extract_$round.log
-  foreach corner $corners {
-    read_spef -corner $corner $::env(EXTRACT_SPEF)
-  }
-  file delete $::env(EXTRACT_DEF)
+  global out
+  read_extraction $out/b0_round.def $out/b0_round.spef $out/logs/b0_extract_$round.log
+  file delete $out/b0_round.def
 }
 
 # SETUP GUARD
@@ -334,6 +303,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   read_round_extraction $round
 }
 count_changes
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { incr spares }
+}
+set spares_touched [lmap inst [concat $added $resized $moved] { expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]} }]
+if {[llength $spares_touched]} { error "MISS B0 touched spare cells: [lrange $spares_touched 0 9]" }
+puts "spare cells: $spares, none touched"
 foreach {object status} $held {
   $object setPlacementStatus $status
 }
@@ -378,6 +354,8 @@ puts $report "cells_removed $removed"
 puts $report "touched $touched"
 puts $report [format "touched_pct %.3f" $touched_pct]
 puts $report "nets_rerouted [dict size $rerouted]"
+puts $report "spare_cells $spares"
+puts $report "spare_cells_touched 0"
 puts $report "rounds [expr {min($round, $rounds)}]"
 puts $report "setup_margin_ps $setup_margin"
 puts $report "setup_taken_back [llength $taken_back]"
