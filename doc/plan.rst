@@ -858,6 +858,80 @@ lighter extraction, so the ECO touches fewer cells. At the default margin the
 guard had nothing to do. With a margin of 3.82 ps it took back the inverter
 above, and B0 read +3.84 ps against A0's +3.83 ps.
 
+Spare cells
+-----------
+
+The base of every revision holds spare gates, so that a late fix can be made
+in metal alone. They stand in clusters, one at each point of a square grid
+over the standard-cell area, and are placed after the first global placement
+by ``flow/spares.tcl``.
+
+Each cluster holds these gates, all at x1 drive and in LVT:
+
+=============  =====  ==========================================================
+gate           count  use
+=============  =====  ==========================================================
+``INVx1``      2      polarity, and the select of a multiplexer
+``BUFx2``      1      a patched net longer than a gate's reach
+``NAND2x1``    1      two-input functions in either polarity
+``NOR2x1``     1
+``AND2x2``     1
+``OR2x2``      1
+``AOI21x1``    1      any function of three inputs with an inverter
+``OAI21x1``    1
+``XOR2x1``     1      compares and parity
+``AO22x1``     1      a two-way multiplexer, with one inverter on the select
+``TIELOx1``    1      ties every input of the cluster
+=============  =====  ==========================================================
+
+The kit has no MUX2 cell in the set that synthesis uses, so the multiplexer is
+an AO22 (design review E3). There are no spare flip-flops (E1): a metal-only
+fix can't clock one, since that adds a sink to a frozen clock tree, and the
+scan scripts and checks take every scan flip-flop for a chained one. Inputs
+are tied low through the cluster's tie cell, outputs are left open, and every
+spare gate and the tie net are ``dont_touch``, so repair and resizing leave
+them. A spare is placed ``FIRM``, so legalization moves other cells around it.
+
+A metal-only fix can't resize a spare, so the drive must reach what a cluster
+serves (E2). At SS with a 40 ps input slew, the x1 gates reach 90 ps of output
+transition at 6.7 fF (``NAND2x1``) to 7.3 fF (``INVx1``, ``AO22x1``), and
+``AND2x2``, ``OR2x2`` and ``BUFx2`` at 14.6 to 14.9 fF. M2 to M4 carry 0.15 to
+0.19 fF per um in the kit's estimate, so with one x1 input as load (about
+1 fF) an x1 NAND2 drives about 30 to 38 um of route before it reaches B0's
+90 ps. The xp33 gates reach 90 ps at 2.3 to 2.4 fF, about 10 um.
+
+The pitch is 17.28 um, eight floorplan steps. A point of the grid's area then
+lies at most 12.2 um from a grid point, well inside the reach. The core is
+276.48 x 183.60 um, which gives 16 x 11 grid points. A point that falls in a
+macro, its halo or a blockage moves to the nearest free span of a row within
+8.64 um, or is dropped. A cluster is 4.05 um wide and 1.09 um2. On release
+1.2's A0 136 clusters found room (1,632 cells, 148.7 um2, about 1% of the
+standard-cell area), and the starting utilization rose by 0.29 points
+(run 027).
+
+``make check-floorplan`` holds every cluster to the mix above, to one row and
+to within 8.64 um of its grid point, and every placed cell to within 15 um of
+a spare gate. ``make check-floorplan-fails`` must see it refuse a cluster
+without its XOR2 and one far from its grid point.
+
+Revision field
+--------------
+
+``CONFIG`` bits 7:4 hold the revision, which software reads to tell the
+framing rules apart. Each bit comes from ``hdp_revision``, which holds a
+tie-high and a tie-low cell for the bit and drives the bit from one of them.
+Synthesis keeps both cells (``dont_touch`` on the instances), the spare stage
+sets them ``dont_touch`` in the layout and places the idle one beside the one
+in use. A metal-only change then sets a bit by moving its reader's pin from
+one cell's net to the other's.
+
+=========  ========  ==============================================
+revision   ``REV``   framing rule
+=========  ========  ==============================================
+A0, B0     0         both fields: the chunked rule wins
+B1         1         both fields: OPAQUE
+=========  ========  ==============================================
+
 Changes after the freeze
 ------------------------
 
@@ -873,3 +947,10 @@ the bench, coverage, mutants and equivalence pass, and B0 is taken again from
 it and proved equal to it. The RTL was frozen again at d5a22fb. With the gates the
 power at TT on the workload is 82.0 mW, 4.2 mW of it at the SRAM clock pins
 (run 023, estimate).
+
+Release 1.2 adds the revision field and the spare cells. The revision field is
+an RTL change after the release 1.1 freeze, and its reason is the release 1.2
+design review (B1 must be told from B0 by software). ``CONFIG`` reads as before
+in A0 and B0, and no other register changes. The spare cells change only the
+layout. A0 is built again from the changed RTL and frozen once the bench,
+coverage, mutants and equivalence pass, and B0 is taken again from it.

@@ -40,6 +40,18 @@ set setup_margin 0
 # Setup repair at placement may swap to SLVT only while the share is under this, well below the 32% cap.
 set slvt_share_limit 20
 
+# SPARE CELLS
+# Clusters of x1 gates for metal-only fixes, one at each point of a square grid over the standard-cell area. At
+# this pitch no point of the area lies more than 12.2 um from a grid point; an x1 NAND2 reaches 90 ps at SS at about
+# 38 um of route. The mix and its reasons are in the specification.
+set spare_cells {INVx1 INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 XOR2x1 AO22x1}
+set spare_flavour ASAP7_75t_L
+set spare_pitch 17.28
+# A grid point inside a macro halo or blockage moves along its row, or to the next rows, by up to this much.
+set spare_shift 8.64
+# Every placed cell must lie within this distance of a cluster.
+set spare_reach 15
+
 # SCAN
 set core_chains 15
 set reg_chain 15

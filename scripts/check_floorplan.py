@@ -120,7 +120,7 @@ def check_outline(check, design, settings):
     return core
 
 
-def check_utilization(check, design, sizes, core, report, limit):
+def check_utilization(check, design, sizes, core, report, limit, spares_report=None):
     area = 0.0
     for name, component in design["components"].items():
         if component["master"] not in sizes:
@@ -135,6 +135,10 @@ def check_utilization(check, design, sizes, core, report, limit):
         figures = dict(line.split() for line in open(report) if len(line.split()) == 2)
         start = float(figures["utilization"])
         check.expect(start <= limit, f"starting utilization {start:.3f} is over {limit}")
+    if spares_report:
+        figures = dict(line.split() for line in open(spares_report) if len(line.split()) == 2)
+        start = float(figures["utilization"])
+        check.expect(start <= limit, f"starting utilization with the spare cells {start:.3f} is over {limit}")
     print(f"placed utilization {placed:.3f}")
 
 
@@ -304,6 +308,89 @@ def check_chains(check, design, chains_path):
     check.expect(seen == scan_cells, f"{len(scan_cells - seen)} scan flip-flops are in no chain")
 
 
+TIE_APART = 5.0
+SPARE = re.compile(r"^spare_c(\d+)_r(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
+
+
+def check_spares(check, design, settings, sizes, core):
+    pitch = float(settings["spare_pitch"])
+    shift = float(settings["spare_shift"])
+    reach = float(settings["spare_reach"])
+    flavour = settings["spare_flavour"]
+    mix = {}
+    for cell in settings["spare_cells"].split() + ["TIELOx1"]:
+        master = f"{cell}_{flavour}"
+        mix[master] = mix.get(master, 0) + 1
+
+    clusters = {}
+    for name, component in design["components"].items():
+        found = SPARE.match(name)
+        if found:
+            key = (int(found.group(1)), int(found.group(2)))
+            clusters.setdefault(key, []).append(component)
+    check.expect(clusters, "no spare clusters")
+    for (column, row), cells in sorted(clusters.items()):
+        label = f"spare cluster c{column:02d}_r{row:02d}"
+        held = {}
+        for component in cells:
+            held[component["master"]] = held.get(component["master"], 0) + 1
+        for master in sorted(set(mix) | set(held)):
+            check.expect(held.get(master, 0) == mix.get(master, 0),
+                         f"{label} holds {held.get(master, 0)} {master}, the mix has {mix.get(master, 0)}")
+        boxes = [box_of(component, sizes) for component in cells]
+        centre_x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
+        centre_y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2
+        grid_x = core[0] + (column + 0.5) * pitch
+        grid_y = core[1] + (row + 0.5) * pitch
+        distance = ((centre_x - grid_x) ** 2 + (centre_y - grid_y) ** 2) ** 0.5
+        check.expect(distance <= shift + 1e-6,
+                     f"{label} stands {distance:.2f} um from its grid point, over {shift} um")
+        check.expect(max(b[3] for b in boxes) - min(b[1] for b in boxes) < 0.28,
+                     f"{label} is spread over more than one row")
+
+    # Reach: the distance from each placed cell to the nearest spare gate
+    spares = [box_of(c, sizes) for name, c in design["components"].items() if SPARE.match(name)]
+    spare_points = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for b in spares]
+    bucket = {}
+    for x, y in spare_points:
+        bucket.setdefault((int(x // pitch), int(y // pitch)), []).append((x, y))
+    worst, beyond = 0.0, 0
+    for name, component in design["components"].items():
+        if SPARE.match(name) or component["master"].startswith(("fakeram", "fakeregfile", "TAPCELL", "FILLER", "DECAP")):
+            continue
+        box = box_of(component, sizes)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        near = float("inf")
+        column, row = int(x // pitch), int(y // pitch)
+        for dx in (-2, -1, 0, 1, 2):
+            for dy in (-2, -1, 0, 1, 2):
+                for sx, sy in bucket.get((column + dx, row + dy), ()):
+                    near = min(near, ((sx - x) ** 2 + (sy - y) ** 2) ** 0.5)
+        if near == float("inf"):
+            near = min(((sx - x) ** 2 + (sy - y) ** 2) ** 0.5 for sx, sy in spare_points) if spare_points else near
+        worst = max(worst, near)
+        if near > reach:
+            beyond += 1
+    check.expect(beyond == 0, f"{beyond} placed cells lie over {reach} um from a spare gate (worst {worst:.1f} um)")
+    # Each revision bit's idle tie cell beside the one in use
+    ties = {}
+    for name, component in design["components"].items():
+        found = re.match(r"^(.*u_revision\.g_bit\\?\[\d+\\?\])\.u_(high|low)$", name)
+        if found:
+            ties.setdefault(found.group(1), []).append(box_of(component, sizes))
+    check.expect(len(ties) == 4 and all(len(pair) == 2 for pair in ties.values()),
+                 f"{len(ties)} revision bits with {sum(len(pair) for pair in ties.values())} tie cells, 4 and 8 expected")
+    for bit, pair in sorted(ties.items()):
+        if len(pair) != 2:
+            continue
+        (a, b) = pair
+        apart = (((a[0] + a[2]) - (b[0] + b[2])) ** 2 + ((a[1] + a[3]) - (b[1] + b[3])) ** 2) ** 0.5 / 2
+        check.expect(apart <= TIE_APART, f"the tie cells of {bit} stand {apart:.2f} um apart, over {TIE_APART} um")
+    spare_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in spares)
+    print(f"spare cells: {len(clusters)} clusters, {len(spares)} cells, {spare_area:.1f} um2, "
+          f"farthest placed cell {worst:.1f} um from a spare gate")
+
+
 def check_layers(check, design, settings):
     for key in ("signal_layers", "clock_layers"):
         top = settings.get(key, "").split("-")[-1]
@@ -318,6 +405,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--floorplan-report")
+    parser.add_argument("--spares-report")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -326,10 +414,12 @@ def main():
     design = read_def(args.def_file)
     check = Check()
     core = check_outline(check, design, settings)
-    check_utilization(check, design, sizes, core, args.floorplan_report, float(settings["start_utilization_limit"]))
+    check_utilization(check, design, sizes, core, args.floorplan_report, float(settings["start_utilization_limit"]),
+                      args.spares_report)
     check_macros(check, design, sizes, core, settings)
     check_pins(check, design)
     check_chains(check, design, args.chains)
+    check_spares(check, design, settings, sizes, core)
     check_layers(check, design, settings)
 
     for miss in check.misses:
