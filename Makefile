@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: power-groups power-groups-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE
+.PHONY: power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE
 
 all: flow
 
@@ -51,7 +51,11 @@ $(FLOW)/2_2_scan.odb: $(FLOW)/2_1_floorplan.odb $(call content,flow/scan_swap.tc
 $(FLOW)/3_1_global.odb: $(FLOW)/2_2_scan.odb $(call content,flow/global_place.tcl $(FLOW_SCRIPTS))
 	$(call run_layout,flow/global_place.tcl,$(FLOW)/logs/3_1_global.log)
 
-$(FLOW)/3_2_stitch.odb: $(FLOW)/3_1_global.odb $(call content,flow/scan_stitch.tcl $(FLOW_SCRIPTS))
+$(FLOW)/3_1_spares.odb: $(FLOW)/3_1_global.odb $(call content,flow/spares.tcl $(FLOW_SCRIPTS))
+	$(call run_layout,flow/spares.tcl,$(FLOW)/logs/3_1_spares.log)
+	@grep -E '^(spare|revision)' $(FLOW)/logs/3_1_spares.log
+
+$(FLOW)/3_2_stitch.odb: $(FLOW)/3_1_spares.odb $(call content,flow/scan_stitch.tcl $(FLOW_SCRIPTS))
 	$(call run_layout,flow/scan_stitch.tcl,$(FLOW)/logs/3_2_stitch.log)
 
 $(FLOW)/3_3_repair.odb: $(FLOW)/3_2_stitch.odb $(call content,flow/repair.tcl $(FLOW_SCRIPTS))
@@ -118,9 +122,11 @@ $(FLOW)/6_final.spef: $(FLOW)/6_final.odb $(call content,flow/extract.tcl $(FLOW
 FINAL_DEF := $(FLOW)/6_final.def
 FINAL_SPEF := $(FLOW)/6_final.spef
 
-clock-tree-check: $(FLOW)/6_final.spef
-	python3 scripts/clock_tree_check.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --work $(FLOW)/clock_tree \
-		--report $(FLOW)/reports/clock_tree.txt
+CLOCK_TREE_WORK ?= $(FLOW)/clock_tree
+
+clock-tree-check: $(FINAL_SPEF)
+	python3 scripts/clock_tree_check.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --work $(CLOCK_TREE_WORK) \
+		--report $(CLOCK_TREE_WORK)/clock_tree.txt
 
 # A missing SPEF must stop the check, and tightened limits must be refused with exit 1 and a line for each figure.
 clock-tree-check-fails: $(FLOW)/6_final.spef
@@ -270,6 +276,7 @@ power-groups-fails:
 # in eco/. The ECO sizes and buffers only; the clock tree, macros and pins stay as A0 has them. It stops, and writes
 # no B0, where setup at SS would end under B0_SETUP_MARGIN_PS.
 B0 := build/b0
+B1 := build/b1
 B0_BUDGET_PCT ?= 4
 B0_SETUP_MARGIN_PS ?= 0
 B0_THREADS ?= 4
@@ -279,7 +286,7 @@ $(B0_SDC): $(B0)/%.sdc: $(call content,constraints/%.sdc eco/%.sdc.patch)
 	@mkdir -p $(B0)
 	patch -s --no-backup-if-mismatch -r $@.rej -o - constraints/$*.sdc eco/$*.sdc.patch > $@.new && mv $@.new $@
 
-$(B0)/6_final.odb: $(FLOW)/6_final.odb $(FLOW)/6_final.spef $(B0_SDC) $(call content,eco/b0_eco.tcl $(FLOW_SCRIPTS))
+$(B0)/6_final.odb: $(FLOW)/6_final.odb $(FLOW)/6_final.spef $(B0_SDC) $(call content,eco/b0_eco.tcl eco/eco_timing.tcl $(FLOW_SCRIPTS))
 	mkdir -p $(B0)/logs $(B0)/reports
 	cp $(FLOW)/6_final.odb $(B0)/a0_final.odb
 	FLOW_OUT=$(B0) SDC_FUNC=$(B0)/func.sdc FLOW_THREADS=$(B0_THREADS) B0_START=$(B0)/a0_final.odb B0_SDC=$(B0)/func.sdc \
@@ -303,30 +310,33 @@ b0-setup-guard-fails: $(FLOW)/6_final.odb $(FLOW)/6_final.spef $(B0)/func.sdc
 		echo "the B0 ECO refused a setup margin of 50 ps and wrote no B0"; \
 	else echo "the B0 ECO did not refuse a setup margin of 50 ps (exit $$status)"; exit 1; fi
 
-$(B0)/6_final.v: $(B0)/6_final.odb $(call content,flow/netlist.tcl)
-	FLOW_OUT=$(B0) NETLIST_STAGE=6_final $(LAYOUT) flow/netlist.tcl > $(B0)/logs/6_final_netlist.log 2>&1 \
-		|| { tail -20 $(B0)/logs/6_final_netlist.log; exit 1; }
+# Netlist, GDS and parasitics of an ECO's routed layout, for B0 and B1
+ECO_LAYOUTS := $(B0) $(B1)
 
-$(B0)/klayout.lyt:
-	mkdir -p $(B0)/logs
+$(addsuffix /6_final.v,$(ECO_LAYOUTS)): %/6_final.v: %/6_final.odb $(call content,flow/netlist.tcl)
+	FLOW_OUT=$* NETLIST_STAGE=6_final $(LAYOUT) flow/netlist.tcl > $*/logs/6_final_netlist.log 2>&1 \
+		|| { tail -20 $*/logs/6_final_netlist.log; exit 1; }
+
+$(addsuffix /klayout.lyt,$(ECO_LAYOUTS)): %/klayout.lyt:
+	mkdir -p $*/logs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $@ --lef-files $(KIT_LEFS) --reference-dir $(B0) > $(B0)/logs/klayout_tech.log 2>&1
+		--output $@ --lef-files $(KIT_LEFS) --reference-dir $* > $*/logs/klayout_tech.log 2>&1
 
-$(B0)/6_final.gds: $(B0)/6_final.odb $(B0)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(B0)/6_final.def \
-		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B0)/klayout.lyt \
-		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(B0)/logs/6_gds.log 2>&1 || { tail -20 $(B0)/logs/6_gds.log; exit 1; }
-	@! grep -E 'ERROR|\[WARNING\].*(missing|not found)' $(B0)/logs/6_gds.log
+$(addsuffix /6_final.gds,$(ECO_LAYOUTS)): %/6_final.gds: %/6_final.odb %/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$*/6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$*/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $*/logs/6_gds.log 2>&1 || { tail -20 $*/logs/6_gds.log; exit 1; }
+	@! grep -E 'ERROR|\[WARNING\].*(missing|not found)' $*/logs/6_gds.log
 
-$(B0)/6_final.spef: $(B0)/6_final.odb $(call content,flow/extract.tcl)
-	EXTRACT_DEF=$(B0)/6_final.def EXTRACT_SPEF=$@ openroad -no_init -exit flow/extract.tcl > $(B0)/logs/6_extract.log 2>&1 \
-		|| { tail -20 $(B0)/logs/6_extract.log; exit 1; }
+$(addsuffix /6_final.spef,$(ECO_LAYOUTS)): %/6_final.spef: %/6_final.odb $(call content,flow/extract.tcl)
+	EXTRACT_DEF=$*/6_final.def EXTRACT_SPEF=$@ openroad -no_init -exit flow/extract.tcl > $*/logs/6_extract.log 2>&1 \
+		|| { tail -20 $*/logs/6_extract.log; exit 1; }
 
 b0: $(B0)/6_final.odb $(B0)/6_final.v $(B0)/6_final.gds $(B0)/6_final.spef
 	@cat $(B0)/reports/b0_eco.txt
 
 # Netlists of a routed layout with every cell, and without taps, fillers and decaps
-$(FLOW)/6_final_logic.v $(B0)/6_final_logic.v: %/6_final_logic.v: %/6_final.odb $(call content,flow/netlists.tcl)
+$(FLOW)/6_final_logic.v $(B0)/6_final_logic.v $(B1)/6_final_logic.v: %/6_final_logic.v: %/6_final.odb $(call content,flow/netlists.tcl)
 	FLOW_OUT=$* $(LAYOUT) flow/netlists.tcl > $*/logs/6_final_netlists.log 2>&1 || { tail -20 $*/logs/6_final_netlists.log; exit 1; }
 
 # The B0 netlist against A0's, register by register, with no input held.
@@ -371,6 +381,41 @@ b0-transition-fails: $(B0_SDC) $(B0)/6_final.spef
 		&& grep -q '^TRANSITION FAIL shift' $(B0)/transition_bad.log; then \
 		echo "the transition check refused a limit of 20 ps"; \
 	else echo "the transition check did not refuse a limit of 20 ps (exit $$status)"; exit 1; fi
+
+# B1 ECO
+# B1 is B0's routed layout with the both-fields framing rule and revision 1, made in metal alone: the patched logic
+# goes onto one cluster of spare gates, revision bit 0's reader moves to its tie-high cell, and only the changed
+# nets are routed again. It stops, and writes no B1, where setup at SS would end under B1_SETUP_MARGIN_PS, hold or
+# transition would miss under B0's constraints, or any cell or other net would differ from B0.
+B1_SETUP_MARGIN_PS ?= 0
+B1_THREADS ?= 4
+
+$(B1)/6_final.odb: $(B0)/6_final.odb $(B0)/6_final.spef $(B0)/func.sdc \
+		$(call content,eco/b1_eco.tcl eco/eco_timing.tcl scripts/eco_wires.py $(FLOW_SCRIPTS))
+	mkdir -p $(B1)/logs $(B1)/reports
+	cp $(B0)/6_final.odb $(B1)/b0_final.odb
+	FLOW_OUT=$(B1) SDC_FUNC=$(B0)/func.sdc FLOW_THREADS=$(B1_THREADS) B1_START=$(B1)/b0_final.odb \
+		B1_START_DEF=$(B0)/6_final.def B1_SDC=$(B0)/func.sdc B1_SPEF=$(B0)/6_final.spef \
+		B1_REPORT=$(B1)/reports/b1_eco.txt B1_SETUP_MARGIN_PS=$(B1_SETUP_MARGIN_PS) \
+		$(LAYOUT) eco/b1_eco.tcl > $(B1)/logs/b1_eco.log 2>&1 || { tail -40 $(B1)/logs/b1_eco.log; exit 1; }
+	@grep -E '^(B0|B1): |^patch|^metal-only|^worst slew' $(B1)/logs/b1_eco.log
+
+b1-layout: $(B1)/6_final.odb $(B1)/6_final.v $(B1)/6_final.gds $(B1)/6_final.spef
+	@cat $(B1)/reports/b1_eco.txt
+
+# A B1 layout in which one net outside the patch has a wire moved by one track must be refused.
+B1_WIRES_BAD := build/b1_wires_bad
+b1-wires-fails: $(B1)/6_final.odb
+	rm -rf $(B1_WIRES_BAD) && mkdir -p $(B1_WIRES_BAD)
+	awk '/^NETS / { nets = 1 } nets && !done && /^ *\+ ROUTED M2 / { $$5 += 36; done = 1 } { print }' $(B1)/6_final.def \
+		> $(B1_WIRES_BAD)/moved.def
+	@! cmp -s $(B1)/6_final.def $(B1_WIRES_BAD)/moved.def
+	@python3 scripts/eco_wires.py --before $(B0)/6_final.def --after $(B1_WIRES_BAD)/moved.def \
+		--changed $(B1)/reports/b1_changed_nets.txt --report $(B1_WIRES_BAD)/wires.txt > $(B1_WIRES_BAD)/wires.log; \
+	status=$$?; cat $(B1_WIRES_BAD)/wires.log; \
+	if [ $$status -eq 1 ] && grep -q '^MISS net .* differs outside the patch' $(B1_WIRES_BAD)/wires.log; then \
+		echo "the wire comparison refused a B1 with a wire moved outside the patch"; \
+	else echo "the wire comparison did not refuse the moved wire (exit $$status)"; exit 1; fi
 
 # HAND-OFF VIEWS
 # For A0 and for B0: the routed layout, GDS, LEF abstract, a Liberty model at SS and at FF, the netlist with and
@@ -540,15 +585,20 @@ equivalence: $(FLOW)/$(EQUIVALENCE_STAGE).v
 
 check-floorplan: $(FLOW)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW)/3_place.def --settings flow/config.tcl \
-		--chains $(FLOW)/reports/scan_chains.txt --floorplan-report $(FLOW)/reports/floorplan.txt
+		--chains $(FLOW)/reports/scan_chains.txt --floorplan-report $(FLOW)/reports/floorplan.txt \
+		--spares-report $(FLOW)/reports/spares.txt
 
-# The bad case must be refused with exit 1, naming the pin on the wrong edge and the die that is not the fixed one.
+# The bad case must be refused with exit 1, naming the pin on the wrong edge, the die that is not the fixed one, a
+# spare cluster without its XOR2 and one far from its grid point.
 check-floorplan-fails:
+	@mkdir -p $(FLOW)
 	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --settings flow/config.tcl \
 		--chains tests/cases/floorplan_bad/scan_chains.txt > $(FLOW)/check_floorplan_bad.log; status=$$?; \
 	cat $(FLOW)/check_floorplan_bad.log; \
 	if [ $$status -eq 1 ] && grep -q 'MISS pin s_axis_tvalid is on the north edge' $(FLOW)/check_floorplan_bad.log \
-		&& grep -q 'MISS die .* is not the fixed outline' $(FLOW)/check_floorplan_bad.log; then \
+		&& grep -q 'MISS die .* is not the fixed outline' $(FLOW)/check_floorplan_bad.log \
+		&& grep -q 'MISS spare cluster c00_r00 holds 0 XOR2x1_ASAP7_75t_L, the mix has 1' $(FLOW)/check_floorplan_bad.log \
+		&& grep -q 'MISS spare cluster c01_r00 stands .* from its grid point' $(FLOW)/check_floorplan_bad.log; then \
 		echo "the floorplan check refused the bad case"; \
 	else echo "the floorplan check did not refuse the bad case as expected (exit $$status)"; exit 1; fi
 
