@@ -341,3 +341,116 @@ Looked for and not found: lost or extra accesses (lookups, descriptor fetches,
 the loader, the clearing sequence and the flow-state initialization), reset and
 the first cycle after it, scan shift, hold at FF on the enables, clock slew,
 and power (about 83 mW at the enable duty measured in run 019, an estimate).
+
+Release 1.2 review
+------------------
+
+Two rounds, each by one reviewer with the requirements and the changed
+specification. The first (E1 to E5) read the plan of the spare cells, the
+revision field and the B1 framing rule, with the framing RTL, the scan and
+ECO scripts and the kit's cell views. The second (Q1 to Q4) read the
+specification's new sections and the changed RTL, spare stage and floorplan
+check before the first layout with them was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A spare scan flip-flop with clock, D, SE and SI tied and out of the
+       chains. Inserted before the stitch, the stitch stops on a flip-flop of
+       no known clock; after it, the chain order stops on an SI driven by a
+       tie cell, and the floorplan check fails on a scan flip-flop in no
+       chain. Clocking it in B1 would add a sink to a frozen clock tree.
+     - serious
+     - No spare flip-flops; the specification says why.
+     - the clock tree stage, ``make check-floorplan`` and ``make
+       scan-shift`` on the rebuilt A0 (run 027)
+   * - E2
+     - An xp33 spare NAND2, NOR2 or AOI21 reaches 90 ps at SS at about 2.3
+       to 2.5 fF, about 11 um of route; a gate 15 um from its cluster rises in
+       about 108 ps against B1's 90 ps, and a metal-only fix can't resize it.
+     - moderate
+     - Spare gates at x1 drive (an x1 NAND2 reaches 90 ps at about 6.7 fF);
+       a longer patched net goes through the cluster's buffer.
+     - the B1 ECO's transition check in both modes before B1 is written,
+       and sign-off's electrical check of B1 (run 029)
+   * - E3
+     - The plan's mix listed MUX2, which the kit's cell set lacks; the
+       insertion would stop or a hand-written mix lose it quietly.
+     - moderate
+     - AO22x1 with the cluster's inverter on the select.
+     - the spare stage prints each master's count; ``make check-floorplan``
+       compares every cluster with the mix (run 027)
+   * - E4
+     - Regenerated under the new rule, the splits case turns all 128 flows
+       OPAQUE at their first header end, and about 256 records after it
+       (counts and Host values across segment ends) are no longer checked,
+       while B1's bench still passes. The framing and conflicts cases lose
+       what follows their both-fields messages the same way.
+     - moderate
+     - B1's case generator patch puts both-fields messages where nothing
+       checked follows them; a comparison lists the records of the release
+       1.1 cases that B1's cases lack, and only records behind a both-fields
+       header end may be missing; B1's coverage no lower than A0's.
+     - ``make b1-records`` and its ``-fails`` target; sign-off's coverage of
+       B1 against A0's (run 024)
+   * - E5
+     - ``Transfer-Encoding : chunked`` with ``Content-Length: 3``: the name
+       with whitespace before its colon is unknown, so B1 follows the 3-byte
+       body with no OPAQUE event, while a receiver that strips the
+       whitespace reads both fields.
+     - moderate
+     - Not fixed: the name match is on the S1 loop and can't change in metal.
+       The specification and the integration notes state this limit of B1.
+     - B1 cases with SP and HTAB before the colon of each framing name in
+       both orders (run 024)
+   * - Q1
+     - The revision stage took an idle tie cell for one without a net, but
+       the layout keeps a net on a single pin, so all eight cells were
+       skipped and the spare stage stopped: no A0.
+     - serious
+     - The idle cell is the one whose output net has no reader. Found before
+       the stage first ran on the changed netlist.
+     - the spare stage requires four idle cells; ``make check-floorplan``
+       holds each pair within 5 um (run 027)
+   * - Q2
+     - The spare stage took the soft blockages at the channel mouths for
+       obstacles, so no cluster stood in a channel between macros, and
+       release 1.1's placement put 2,322 cells more than 15 um from a spare
+       gate, the worst 58.4 um, beyond an x1 gate's reach.
+     - serious
+     - Soft blockages no longer keep clusters out; 155 clusters in place of
+       136, and the farthest placed cell is 10.9 um from a spare gate.
+     - ``make check-floorplan`` (reach), run 027 with both layouts
+   * - Q3
+     - The interface and the model knew no revision field, so a bench with
+       B1's cases would expect ``CONFIG`` 0x1 where B1 reads 0x11.
+     - moderate
+     - The interface gives ``CONFIG`` bits 7:4; B1's model patch reads
+       revision 1, and B1's cases check it.
+     - B1's bench on B1's RTL and on the B1 netlist (runs 024, 029)
+   * - Q4
+     - The 56% starting utilization bound was checked before the spare
+       cells existed, so a netlist at 55.8% would pass and exceed it with
+       them.
+     - minor
+     - The spare stage adds the spare area to the floorplan's figure and
+       stops above the bound; the floorplan check reads that figure.
+     - ``make check-floorplan`` (run 027: 53.82% without, 54.15% with)
+
+Looked for and not found: a gate-level realization of the patch (OPAQUE and
+CHUNK_SIZE differ in one bit of the phase); the cases in which
+``cl_seen`` is set (an invalid, empty or split Content-Length included); a path
+that bypasses the phase decision; ``OPAQUE_EVENTS``; equivalence of B1 (scan
+through the inserted-ports table, spares need no entry); timing on the patched
+path; FLOW_CLEAR, protocol errors and reset; the revision read path (each
+tie-low cell has one reader, so each bit can be set alone), scan, reset and
+``reg_clk`` timing of the field; spare overlap with taps, halos and other
+spares; FIRM status through legalization, the clock tree and repair; tied
+inputs and antennas; leakage.
