@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE
+.PHONY: power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-b1 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE
 
 all: flow
 
@@ -466,7 +466,7 @@ pids=""; for part in abstract logic physical layout; do \
 	exit $$status
 endef
 
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-b1
 
 handoff-a0: $(FLOW)/6_final.gds $(FLOW)/6_final_logic.v $(FLOW)/6_final.spef
 	$(call handoff_views,a0,$(FLOW),constraints,constraints/MODE.sdc and the clock arrivals of the routed A0)
@@ -476,6 +476,11 @@ handoff-b0: $(B0)/6_final.gds $(B0)/6_final_logic.v $(B0)/6_final.spef $(B0_SDC)
 	$(call handoff_views,b0,$(B0),$(B0),constraints/MODE.sdc with eco/MODE.sdc.patch and the clock arrivals of the routed B0)
 	cp eco/b0_eco.tcl eco/func.sdc.patch eco/shift.sdc.patch $(B0)/reports/b0_eco.txt $(HANDOFF)/b0/
 	@echo "hand-off views of B0 in $(HANDOFF)/b0"
+
+handoff-b1: $(B1)/6_final.gds $(B1)/6_final_logic.v $(B1)/6_final.spef $(B0_SDC)
+	$(call handoff_views,b1,$(B1),$(B0),constraints/MODE.sdc with eco/MODE.sdc.patch and the clock arrivals of the routed B1)
+	cp eco/b1_eco.tcl eco/eco_timing.tcl $(B1)/reports/b1_eco.txt $(B1)/reports/b1_wires.txt $(HANDOFF)/b1/
+	@echo "hand-off views of B1 in $(HANDOFF)/b1"
 
 # A Liberty model cut in half must fail the read-back.
 handoff-fails:
