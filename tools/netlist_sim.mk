@@ -30,3 +30,9 @@ run_reset_x = $(call simulate,reset_x_tb,\
 # run_gate_enables FILES PLUSARGS LOG
 run_gate_enables = $(call simulate,gate_enables_tb,\
 	$(1) $(SIM_MACROS) tb/macros/icg_lvt.v tb/macros/tie_lvt.v $(SIM_CELLS) tb/gallery_hdp_tb.sv tests/gate_enables.sv,$(2),$(3),GATES)
+
+# BENCH
+# The testbench on a file set of its own, in place of sign-off's build, for runs that are meant to fail.
+# run_bench FILES PLUSARGS LOG
+run_bench = $(call simulate,gallery_hdp_tb,\
+	$(1) $(SIM_MACROS) tb/macros/icg_lvt.v tb/macros/tie_lvt.v $(SIM_CELLS) tb/gallery_hdp_tb.sv,$(2),$(3),BENCH)
