@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: power-groups power-groups-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE
+.PHONY: power-groups power-groups-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE b1 b1-model b1-bench b1-coverage b1-records b1-records-fails b1-bench-fails a0-bench-on-b1-fails
 
 all: flow
 
@@ -564,13 +564,14 @@ OWN := scripts/own_check.sh
 # lets the others finish when one fails, and prints each step's start, end and seconds from build/ci/steps.txt.
 CI := build/ci
 CI_FLOW_STEPS := flow_checks floorplan_check_refuses synthesis placement floorplan_targets early equivalence
-CI_STEPS := model cases gate_enables gate_enables_refuse function coverage $(CI_FLOW_STEPS)
+CI_STEPS := model cases gate_enables gate_enables_refuse function coverage b1_records b1_bench $(CI_FLOW_STEPS)
 
 # Coverage has a sign-off run of its own, so that its simulator builds never wait for a core behind the mutants.
 # It is the longest step: the simulator takes about 10 and 14 minutes on one core for its two builds with line
 # coverage, one after the other.
 CI_FUNCTION_JOBS ?= 4
 CI_COVERAGE_JOBS ?= 4
+CI_B1_JOBS ?= 4
 
 # The checks of the placed layout take it as the placement step left it (make -o), so that their makes, which run
 # side by side, don't rewrite the same source stamps at once.
@@ -581,6 +582,9 @@ ci_gate_enables_refuse = $(OWN) gate_enables_refuse $(MAKE) gate-enables-fails S
 ci_function = $(MAKE) signoff-function SIGNOFF_FUNCTION=lock,design,bench,mutants SIGNOFF_FUNCTION_JOBS=$(CI_FUNCTION_JOBS)
 ci_coverage = $(MAKE) signoff-function SIGNOFF_FUNCTION=coverage SIGNOFF_FUNCTION_OUT=build/signoff/coverage \
 	SIGNOFF_FUNCTION_JOBS=$(CI_COVERAGE_JOBS)
+# B1's two steps make the same copies in build/b1, so the bench waits for the records step, which takes seconds.
+ci_b1_records = $(OWN) b1_records $(MAKE) b1-records b1-records-fails
+ci_b1_bench = $(OWN) b1_bench $(MAKE) b1-bench B1_JOBS=$(CI_B1_JOBS)
 ci_flow_checks = $(OWN) flow_checks $(MAKE) flow-checks
 ci_floorplan_check_refuses = $(OWN) floorplan_check_refuses $(MAKE) check-floorplan-fails
 ci_synthesis = $(OWN) synthesis $(MAKE) synth
@@ -592,6 +596,7 @@ ci_equivalence = $(OWN) equivalence $(MAKE) equivalence -o $(FLOW)/3_2_stitch.od
 .PHONY: $(addprefix ci-step-,$(CI_STEPS))
 
 ci-step-placement: ci-step-synthesis
+ci-step-b1_bench: ci-step-b1_records
 ci-step-gate_enables_refuse: ci-step-gate_enables
 ci-step-floorplan_targets ci-step-early ci-step-equivalence: ci-step-placement
 
@@ -672,6 +677,181 @@ SIGNOFF_FUNCTION_OUT ?= build/signoff/function
 SIGNOFF_FUNCTION_JOBS ?= 8
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(SIGNOFF_FUNCTION_OUT) -j $(SIGNOFF_FUNCTION_JOBS)
+
+# B1
+# B1 is a metal-only ECO on B0 that changes one framing rule: a message with both Content-Length and
+# Transfer-Encoding makes its flow OPAQUE. The RTL, the model and the generator stay as A0 has them, and B1's
+# copies in build/b1 are made from them by the patches in eco/. B1's generator writes B1's cases there, and
+# build/b1/design.json is design.json on B1's RTL and cases, with the b1_framing case after the random run.
+B1 := build/b1
+B1_RTL := $(addprefix $(B1)/,$(RTL_FILES))
+B1_MODEL := model/hdp_model.py model/gen_cases.py model/test_model.py
+B1_CONFIG := signoff/$(TOP)_b1.toml
+B1_JOBS ?= 4
+B1_SIM_THREADS ?= 4
+PATCH := patch -s -p1 --fuzz=0 --no-backup-if-mismatch
+
+# B1 keeps stamps of its own, so that its landing steps never rewrite a stamp that synthesis reads at the same time.
+B1_CONTENT := $(B1)/content
+b1_content = $(addprefix $(B1_CONTENT)/,$(addsuffix .sha,$(1)))
+
+$(B1_CONTENT)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(B1)/rtl/.patched: $(call b1_content,$(RTL_FILES) eco/b1_rtl.patch)
+	rm -rf $(B1)/rtl && mkdir -p $(B1)/rtl
+	cp $(RTL_FILES) $(B1)/rtl/
+	$(PATCH) -d $(B1) -r $(B1)/rtl.rej < eco/b1_rtl.patch
+	touch $@
+
+$(B1_RTL): $(B1)/rtl/.patched ;
+
+$(B1)/model/.patched: $(call b1_content,$(B1_MODEL) eco/b1_model.patch eco/b1_cases.patch)
+	rm -rf $(B1)/model && mkdir -p $(B1)/model
+	cp $(B1_MODEL) $(B1)/model/
+	$(PATCH) -d $(B1) -r $(B1)/model.rej < eco/b1_model.patch
+	$(PATCH) -d $(B1) -r $(B1)/cases.rej < eco/b1_cases.patch
+	touch $@
+
+$(B1)/cases/.written: $(B1)/model/.patched
+	rm -rf $(B1)/cases
+	python3 $(B1)/model/gen_cases.py --out $(B1)/cases > $(B1)/cases.log || { cat $(B1)/cases.log; exit 1; }
+	touch $@
+
+$(B1)/design.json: $(B1)/rtl/.patched $(B1)/cases/.written $(call b1_content,design.json scripts/b1_design.py)
+	python3 scripts/b1_design.py --design design.json --folder $(B1) --then random b1_framing --out $@
+
+b1: $(B1)/design.json
+
+# The patched model against its own tests, B1's among them
+b1-model: $(B1)/model/.patched
+	python3 $(B1)/model/test_model.py
+
+b1-bench: $(B1)/design.json
+	signoff run $(B1_CONFIG) --only design,bench --out build/signoff/b1_bench -j $(B1_JOBS)
+
+b1-coverage: $(B1)/design.json
+	signoff run $(B1_CONFIG) --only coverage --out build/signoff/b1_coverage -j $(B1_JOBS)
+
+# Records and value items of the release 1.1 cases that B1's cases lack, run by run. Only those behind a header
+# end with both framing fields on their flow may be lacking.
+B1_RECORDS := python3 scripts/compare_b1_records.py --model model --before tests/cases --runs $(CASE_RUNS)
+
+b1-records: $(B1)/cases/.written
+	$(B1_RECORDS) --after $(B1)/cases
+
+# Three bad copies of B1's cases must be refused with exit 1: one with the first record of the workload removed,
+# which no both-fields message precedes, one without the framing run's values.txt, and one with an unparsed line
+# at the end of the splits run's records.txt.
+B1_RECORDS_BAD := $(B1)/records_bad
+
+b1-records-fails: $(B1)/cases/.written
+	@rm -rf $(B1_RECORDS_BAD) && mkdir -p $(B1_RECORDS_BAD)
+	@cp -r $(B1)/cases $(B1_RECORDS_BAD)/removed && sed -i '2d' $(B1_RECORDS_BAD)/removed/workload/records.txt
+	@record=$$(sed -n 2p $(B1)/cases/workload/records.txt); \
+	$(B1_RECORDS) --after $(B1_RECORDS_BAD)/removed > $(B1_RECORDS_BAD)/removed.log; status=$$?; \
+	grep -E '^(MISS|RECORDS)' $(B1_RECORDS_BAD)/removed.log; \
+	if [ $$status -eq 1 ] && grep -q "^MISS workload record $$record " $(B1_RECORDS_BAD)/removed.log \
+		&& [ "$$(grep -c '^MISS' $(B1_RECORDS_BAD)/removed.log)" -eq 1 ]; then \
+		echo "the comparison refused B1's cases without record $$record of the workload"; \
+	else echo "the comparison did not refuse the removed record (exit $$status)"; exit 1; fi
+	@cp -r $(B1)/cases $(B1_RECORDS_BAD)/missing && rm $(B1_RECORDS_BAD)/missing/framing/values.txt
+	@$(B1_RECORDS) --after $(B1_RECORDS_BAD)/missing > $(B1_RECORDS_BAD)/missing.log; status=$$?; \
+	grep -E '^(FAIL|RECORDS)' $(B1_RECORDS_BAD)/missing.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL input missing: $(B1_RECORDS_BAD)/missing/framing/values.txt' \
+		$(B1_RECORDS_BAD)/missing.log; then \
+		echo "the comparison refused B1's cases without the framing run's values"; \
+	else echo "the comparison did not refuse the missing file (exit $$status)"; exit 1; fi
+	@cp -r $(B1)/cases $(B1_RECORDS_BAD)/unparsed && echo '0000zz00' >> $(B1_RECORDS_BAD)/unparsed/splits/records.txt
+	@lines=$$(wc -l < $(B1_RECORDS_BAD)/unparsed/splits/records.txt); \
+	$(B1_RECORDS) --after $(B1_RECORDS_BAD)/unparsed > $(B1_RECORDS_BAD)/unparsed.log; status=$$?; \
+	grep -E '^(FAIL|RECORDS)' $(B1_RECORDS_BAD)/unparsed.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL $(B1_RECORDS_BAD)/unparsed/splits/records.txt line $$lines: unparsed" \
+		$(B1_RECORDS_BAD)/unparsed.log; then \
+		echo "the comparison refused an unparsed line in the splits run's records"; \
+	else echo "the comparison did not refuse the unparsed line (exit $$status)"; exit 1; fi
+
+# CROSS-RULE RUNS
+# Each rule's cases must fail on the other rule's RTL. Every case reads CONFIG first, so each target runs the
+# cases as they are and then a copy whose CONFIG reads expect the RTL's own revision, which reaches the framing
+# rule in every run.
+B1_CROSS := $(B1)/cross
+
+# cross_bench FILES DESIGN CASES FOLDER
+# Each bench run of DESIGN's plusargs on FILES and the case folder CASES, with its log in FOLDER and its first
+# verdict line in FOLDER/verdicts.txt.
+define cross_bench
+rm -rf $(4) && mkdir -p $(4)
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(2) \
+	| sed 's/ +cases=[^ ]*//' > $(4)/runs.txt
+while read -r args; do \
+	run=$${args#+test=}; run=$${run%% *}; \
+	{ $(call run_bench,$(1),$$args +cases=$(3),$(4)/$$run.log); } > /dev/null; \
+	echo "$$run $$(grep -m1 -E '^BENCH (PASS|FAIL)' $(4)/$$run.log || echo BENCH none)" >> $(4)/verdicts.txt; \
+done < $(4)/runs.txt
+cat $(4)/verdicts.txt
+endef
+
+# cases_reading CASES CONFIG OUT
+define cases_reading
+rm -rf $(3) && cp -r $(1) $(3)
+sed -i 's/^R 0004 [0-9a-f]\{8\} 0$$/R 0004 $(2) 0/' $(3)/*/setup.txt
+! grep -L '^R 0004 $(2) 0$$' $(3)/*/setup.txt | grep .
+endef
+
+# The locked bench and the release 1.1 cases on B1's RTL: every run fails at its CONFIG read, and the framing
+# run also on the request after its Content-Length: 3 and chunked message (flow 41). With CONFIG expected at
+# 0x11, exactly framing, splits, conflicts and registers fail: framing on that request's Host record, splits on
+# the Content-Length record that follows the first flow's chunked message, and conflicts and registers on
+# OPAQUE_EVENTS.
+b1-bench-fails: $(B1)/rtl/.patched
+	@$(MAKE) --no-print-directory SIM_THREADS=$(B1_SIM_THREADS) b1-cross-locked b1-cross-revision
+
+.PHONY: b1-cross-locked b1-cross-revision a0-cross-locked a0-cross-revision
+b1-cross-locked:
+	$(call cross_bench,$(B1_RTL),design.json,tests/cases,$(B1_CROSS)/b1_locked)
+	@folder=$(B1_CROSS)/b1_locked; runs=$$(wc -l < $$folder/runs.txt); \
+	if [ "$$(grep -c ' BENCH FAIL .*read 0004 gave 00000011, expected 00000001' $$folder/verdicts.txt)" -eq $$runs ] \
+		&& grep -q 'record 68 is 54002110, expected 52002003' $$folder/framing.log; then \
+		echo "the locked bench failed on B1's RTL in all $$runs runs, framing also on flow 41's request"; \
+	else echo "the locked bench did not fail on B1's RTL as expected"; exit 1; fi
+
+b1-cross-revision:
+	$(call cases_reading,tests/cases,00000011,$(B1_CROSS)/a0_cases)
+	$(call cross_bench,$(B1_RTL),design.json,$(B1_CROSS)/a0_cases,$(B1_CROSS)/b1_revision)
+	@verdicts=$(B1_CROSS)/b1_revision/verdicts.txt; \
+	if [ "$$(grep -c ' BENCH FAIL' $$verdicts)" -eq 4 ] \
+		&& grep -q '^framing BENCH FAIL record transfer .* expected 0f 0000000052002003$$' $$verdicts \
+		&& grep -q '^splits BENCH FAIL record transfer .* expected 0f 00000000000020cd$$' $$verdicts \
+		&& grep -q '^conflicts BENCH FAIL conflicts: counters .*0130 is 00000002 (reg_err 0), expected 00000001;' $$verdicts \
+		&& grep -q '^registers BENCH FAIL registers: counters .*0130 is 00000004 (reg_err 0), expected 00000003;' $$verdicts; then \
+		echo "the release 1.1 cases failed on B1's RTL in framing, splits, conflicts and registers alone"; \
+	else echo "the release 1.1 cases did not fail on B1's RTL as expected"; exit 1; fi
+
+# B1's bench on A0's RTL: every run fails at its CONFIG read. With CONFIG expected at 0x01, exactly conflicts,
+# framing, splits and registers fail on OPAQUE_EVENTS, and the random run's b1_framing case on the request
+# behind the first message with both fields (flow 22).
+a0-bench-on-b1-fails: $(B1)/design.json
+	@$(MAKE) --no-print-directory SIM_THREADS=$(B1_SIM_THREADS) a0-cross-locked a0-cross-revision
+
+a0-cross-locked:
+	$(call cross_bench,$(RTL_FILES),$(B1)/design.json,$(B1)/cases,$(B1_CROSS)/a0_locked)
+	@folder=$(B1_CROSS)/a0_locked; runs=$$(wc -l < $$folder/runs.txt); \
+	if [ "$$(grep -c ' BENCH FAIL .*read 0004 gave 00000001, expected 00000011' $$folder/verdicts.txt)" -eq $$runs ]; then \
+		echo "B1's bench failed on A0's RTL in all $$runs runs"; \
+	else echo "B1's bench did not fail on A0's RTL as expected"; exit 1; fi
+
+a0-cross-revision:
+	$(call cases_reading,$(B1)/cases,00000001,$(B1_CROSS)/b1_cases)
+	$(call cross_bench,$(RTL_FILES),$(B1)/design.json,$(B1_CROSS)/b1_cases,$(B1_CROSS)/a0_revision)
+	@verdicts=$(B1_CROSS)/a0_revision/verdicts.txt; counted=0; \
+	for run in conflicts framing splits registers; do \
+		grep -q "^$$run BENCH FAIL $$run: counters .*0130 is" $$verdicts && counted=$$((counted + 1)); done; \
+	if [ "$$(grep -c ' BENCH FAIL' $$verdicts)" -eq 5 ] && [ $$counted -eq 4 ] \
+		&& grep -q '^random BENCH FAIL record transfer .* is 0f 000000002c002003, expected' $$verdicts; then \
+		echo "B1's cases failed on A0's RTL in conflicts, framing, splits, registers and b1_framing alone"; \
+	else echo "B1's cases did not fail on A0's RTL as expected"; exit 1; fi
 
 test:
 	$(call ci_run,$(CI_STEPS))
