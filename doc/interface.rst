@@ -89,7 +89,7 @@ in ``m_rec_tdata[31:0]`` (``m_rec_tkeep`` 0x0F), the second in bits 63:32
 (``m_rec_tkeep`` 0xFF). With ``SLOTS`` = 3 a third record takes a second
 transfer. Records of different passes never share a transfer. The product is
 built with ``SLOTS`` = 1, so it resolves one name per cycle and each transfer
-carries one record (``m_rec_tkeep`` 0x0F); ``CONFIG`` reads 1.
+carries one record (``m_rec_tkeep`` 0x0F).
 
 Values
 ------
@@ -117,6 +117,27 @@ Items of a pass leave in lane order. A field's items are sent only when the
 descriptor fetched at its name's colon was enabled. Records and value items
 can be joined by flow ID and line number.
 
+Framing
+-------
+
+The block follows each flow's messages by their Content-Length and
+Transfer-Encoding fields, as the specification's Framing section gives. The
+revisions differ in one case, a message that carries both fields.
+
+========  ==========================================================
+revision  message with Content-Length and Transfer-Encoding
+========  ==========================================================
+A0, B0    followed as chunked when the last token is ``chunked``,
+          else OPAQUE
+B1        OPAQUE, counted in ``OPAQUE_EVENTS``, whatever the count
+          and the last token
+========  ==========================================================
+
+Records and value items are the same in every revision. A flow that is OPAQUE
+gives nothing more until it is cleared with ``FLOW_CLEAR``. A framing name
+with SP or HTAB before its colon is an unknown name in every revision, so B1
+follows such a message by its other field.
+
 Register port
 -------------
 
@@ -135,7 +156,9 @@ returned through a second synchronizer.
 address     name              type  contents
 ==========  ================  ====  ============================================
 0x0000      ID                RO    0x48445001
-0x0004      CONFIG            RO    bits 1:0 ``SLOTS``
+0x0004      CONFIG            RO    bits 1:0 ``SLOTS``, bits 7:4 revision
+                                    (0x00000001 in A0 and B0, 0x00000011
+                                    in B1)
 0x0008      STATUS            RO    bit 0 core out of reset and initialized
 0x0010-2C   NAME0 to NAME7    RW    name bytes, byte *i* in NAME(i/4) bits
                                     ``8*(i mod 4)+7 : 8*(i mod 4)``

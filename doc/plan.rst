@@ -143,6 +143,22 @@ At the header end, the first rule that applies chooses the next phase:
 #. A request: START. A request without either field has no body.
 #. A response: OPAQUE (counted). Its body runs to the connection's close.
 
+These are the rules of A0 and B0, under which ``Content-Length: 3`` with
+``Transfer-Encoding: chunked`` is followed as chunked. B1 puts one rule ahead
+of them: a message that carries both fields makes the flow OPAQUE (counted),
+whether the count is valid or not and whatever the last token is. RFC 9112
+section 6.1 asks that such a request be handled as an error and the
+connection closed after the response, and section 11.2 names the pair as the
+means of request smuggling. The records and value items of the header block
+are the same in every revision. Only the phase after the header end differs.
+
+B1 knows the two fields only by the exact names above. A framing name with SP
+or HTAB before its colon (``Transfer-Encoding : chunked``) is an unknown name
+in every revision, so B1 follows a ``Content-Length: 3`` that comes with it as
+a counted body and counts no OPAQUE event. RFC 9112 section 5.1 requires a
+server to reject such a request with status 400, and the parent must do so
+itself.
+
 A chunk-size line holds hex digits up to the first byte that is not one. The
 rest of the line (extensions, OWS) is ignored. No digit at all, or more than 12
 digits (leading zeros counted), makes the flow OPAQUE (counted). A size of zero
@@ -857,6 +873,45 @@ Rounds after the first read fewer pins over the transition target on the
 lighter extraction, so the ECO touches fewer cells. At the default margin the
 guard had nothing to do. With a margin of 3.82 ps it took back the inverter
 above, and B0 read +3.84 ps against A0's +3.83 ps.
+
+B1 ECO
+------
+
+B1 is a metal-only ECO on B0 that makes the both-fields rule above. It
+changes two places of the RTL: the framing unit's first stage, where a
+Transfer-Encoding ending in ``chunked`` leads to CHUNK_SIZE only when no
+Content-Length was seen, and the revision field (``CONFIG`` bits 7:4), which
+reads 1. Each revision bit has a tie-high and a tie-low cell, and a metal
+change moves its reader from one to the other. The frozen RTL, the model and
+the case generator stay as A0 has them. The patches in ``eco/`` change
+copies of them, and ``make b1`` writes B1's RTL, model, cases and design
+description under ``build/b1``.
+
+B1's generator keeps every checked record of the release 1.1 cases. A message
+with both fields ends its flow's parsed traffic, so the generator places each
+such message last on its flow. The splits run takes its 128 flows of cut
+counts after its other segments, and the framing run puts its request before
+the message with both fields. B1 also adds the ``b1_framing`` case, which runs
+after ``random`` in the same bench run: both fields in either order with
+counts of 3, 0, invalid, overflowing and duplicated and with four kinds of
+last token, responses, both fields cut by segment ends, requests behind such
+messages in the same and in later segments, a flow cleared after one, and SP
+and HTAB before the colon of each framing name in both orders.
+
+We hold B1 to these checks (run 024):
+
+* ``make b1-bench`` runs sign-off's bench on B1's RTL and cases, and
+  ``make b1-coverage`` its coverage check.
+* ``make b1-records`` lists, run by run, the records and value items of the
+  release 1.1 cases that B1's cases lack, and fails on any that is not behind
+  a header end with both fields on its flow. ``make b1-records-fails`` must
+  see it refuse a removed record, a missing file and an unparsed line.
+* ``make b1-bench-fails`` runs the release 1.1 cases on B1's RTL, and ``make
+  a0-bench-on-b1-fails`` B1's cases on A0's RTL. Each must fail in exactly the
+  runs that the other rule changes.
+* ``make b1-model`` runs the model's tests on B1's model.
+
+B1 takes B0's constraints. Its layout is B0's with the metal change.
 
 Changes after the freeze
 ------------------------
