@@ -230,3 +230,14 @@ views are estimates.
      - none
      - 0 (deck: stock classes only)
      - 17,711 um2 of cells, 11,517 macros; 82.0 mW; B0 0.51% touched
+   * - `024 <024_b1_function.rst>`_
+     - f098e03
+     - B1 function: bench 16 of 16 on the patched RTL and B1's cases,
+       coverage 98.88% of lines and 95.89% of branches, no release 1.1
+       record lacking; each rule's cases fail on the other's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a (no layout)
