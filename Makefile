@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: power-groups power-groups-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE
+.PHONY: power-groups power-groups-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails mutant23-proof mutant23-proof-fails signoff-function clean-flow FORCE
 
 all: flow
 
@@ -564,7 +564,7 @@ OWN := scripts/own_check.sh
 # lets the others finish when one fails, and prints each step's start, end and seconds from build/ci/steps.txt.
 CI := build/ci
 CI_FLOW_STEPS := flow_checks floorplan_check_refuses synthesis placement floorplan_targets early equivalence
-CI_STEPS := model cases gate_enables gate_enables_refuse function coverage $(CI_FLOW_STEPS)
+CI_STEPS := model cases gate_enables gate_enables_refuse mutant23_proof function coverage $(CI_FLOW_STEPS)
 
 # Coverage has a sign-off run of its own, so that its simulator builds never wait for a core behind the mutants.
 # It is the longest step: the simulator takes about 10 and 14 minutes on one core for its two builds with line
@@ -578,6 +578,7 @@ ci_model = $(OWN) model $(MAKE) check-model
 ci_cases = $(OWN) cases $(MAKE) check-cases
 ci_gate_enables = $(OWN) gate_enables $(MAKE) gate-enables GATE_RUNS=all SIM_THREADS=2
 ci_gate_enables_refuse = $(OWN) gate_enables_refuse $(MAKE) gate-enables-fails SIM_THREADS=2
+ci_mutant23_proof = $(OWN) mutant23_proof $(MAKE) mutant23-proof
 ci_function = $(MAKE) signoff-function SIGNOFF_FUNCTION=lock,design,bench,mutants SIGNOFF_FUNCTION_JOBS=$(CI_FUNCTION_JOBS)
 ci_coverage = $(MAKE) signoff-function SIGNOFF_FUNCTION=coverage SIGNOFF_FUNCTION_OUT=build/signoff/coverage \
 	SIGNOFF_FUNCTION_JOBS=$(CI_COVERAGE_JOBS)
@@ -666,6 +667,38 @@ gate-enables-fails:
 	if [ $$status -eq 1 ] && grep -q '^GATES MISS name store' $$log && grep -q '^GATES FAIL' $$log; then \
 		echo "the gate-enable check refused the RTL without the loader's term"; \
 	else echo "the gate-enable check did not refuse the RTL without the loader's term (exit $$status)"; exit 1; fi
+
+# MUTANT 23
+# Mutant 23 of sign-off's mutation check holds carried_csize at 1 in the lane parse's chunk-size digit accept and
+# survives the bench. Its accept differs from the design's only where the pass's base chunk_in_digits is 0, and
+# the proof shows by k-induction on the front end that it is never 0 there. The refusal runs the invariant alone
+# from reset on a copy of the lane parse in which every pass, not only a final one in CHUNK_SIZE, sets
+# chunk_in_digits, and must see it fail there.
+MUTANT23 := build/mutant23
+MUTANT23_SBY := tests/mutant23/proof.sby
+MUTANT23_LINE = $(shell grep -n 'assert (accept_design == accept_mutant)' tests/mutant23/props.sv | cut -d: -f1)
+
+mutant23-proof:
+	@mkdir -p $(MUTANT23)
+	@timeout 1200 sby -f -d $(MUTANT23)/proof $(MUTANT23_SBY) proof > $(MUTANT23)/proof.log 2>&1; status=$$?; \
+	grep -E 'summary: (engine|successful|Elapsed clock)|DONE' $(MUTANT23)/proof.log; \
+	if [ $$status -eq 0 ] && grep -q 'summary: successful proof by k-induction' $(MUTANT23)/proof.log \
+		&& grep -q 'DONE (PASS, rc=0)' $(MUTANT23)/proof.log; then \
+		echo "mutant 23: proved that its digit accept equals the design's in every reachable P2 pass"; \
+	else echo "mutant 23: no proof (exit $$status)"; exit 1; fi
+
+mutant23-proof-fails:
+	@mkdir -p $(MUTANT23)
+	sed "s/^\(        detail_end.chunk_in_digits = \)1'b1;/\1p2_facts.hex_run[16];/" rtl/hdp_lane_parse.sv \
+		> $(MUTANT23)/hdp_lane_parse_broken.sv
+	@! cmp -s rtl/hdp_lane_parse.sv $(MUTANT23)/hdp_lane_parse_broken.sv
+	@test -n "$(MUTANT23_LINE)" || { echo "no invariant assertion in tests/mutant23/props.sv"; exit 1; }
+	@timeout 1800 sby -f -d $(MUTANT23)/broken $(MUTANT23_SBY) broken > $(MUTANT23)/broken.log 2>&1; status=$$?; \
+	grep -E 'summary: (engine|counterexample|  failed|Elapsed clock)|DONE' $(MUTANT23)/broken.log; \
+	if [ $$status -eq 2 ] && grep -q 'DONE (FAIL, rc=2)' $(MUTANT23)/broken.log \
+		&& grep -qE 'summary:   failed assertion .* at props.sv:$(MUTANT23_LINE)\.' $(MUTANT23)/broken.log; then \
+		echo "the mutant 23 check refused the lane parse whose non-final passes set chunk_in_digits"; \
+	else echo "the mutant 23 check did not refuse the broken lane parse as expected (exit $$status)"; exit 1; fi
 
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_FUNCTION_OUT ?= build/signoff/function
