@@ -793,6 +793,20 @@ Each check must refuse a broken copy. The scan check gets a netlist with
 chain 9 tied low, and exactly chains 3, 4 and 9 must fail. The reset check
 gets an RTL copy in which ``m_rec_tvalid`` has lost its reset.
 
+Mutant 23
+---------
+
+Mutant 23 of the mutation check holds ``carried_csize`` at 1 in the
+chunk-size digit accept of P2. No bench run catches it, and it stays listed
+as a survivor. ``make mutant23-proof`` proves it harmless instead: by
+k-induction on the front end (sby, ``smtbmc z3``, depth 2), every pass in P2
+has ``base.chunk_in_digits`` at 1 unless it starts in CHUNK_SIZE at lane 0, so
+the mutant's accept equals the design's wherever it is captured. The helper
+invariants and the free inputs are listed in run 025. ``make
+mutant23-proof-fails`` must see the invariant fail from reset on a lane parse
+copy whose non-final passes also set ``chunk_in_digits``. The proof is a
+landing step.
+
 B0 ECO
 ------
 

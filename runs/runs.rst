@@ -230,3 +230,14 @@ views are estimates.
      - none
      - 0 (deck: stock classes only)
      - 17,711 um2 of cells, 11,517 macros; 82.0 mW; B0 0.51% touched
+   * - `025 <025_mutant_23.rst>`_
+     - 30d34a4
+     - proof by k-induction (depth 2) that mutant 23 leaves the chunk-size
+       digit accept unchanged in every P2 pass; refused on a broken lane
+       parse
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
