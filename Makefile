@@ -564,7 +564,7 @@ OWN := scripts/own_check.sh
 # lets the others finish when one fails, and prints each step's start, end and seconds from build/ci/steps.txt.
 CI := build/ci
 CI_FLOW_STEPS := flow_checks floorplan_check_refuses synthesis placement floorplan_targets early equivalence
-CI_STEPS := model cases gate_enables gate_enables_refuse mutant23_proof function coverage $(CI_FLOW_STEPS)
+CI_STEPS := model cases gate_enables gate_enables_refuse mutant23_proof mutant23_proof_refuses function coverage $(CI_FLOW_STEPS)
 
 # Coverage has a sign-off run of its own, so that its simulator builds never wait for a core behind the mutants.
 # It is the longest step: the simulator takes about 10 and 14 minutes on one core for its two builds with line
@@ -579,6 +579,7 @@ ci_cases = $(OWN) cases $(MAKE) check-cases
 ci_gate_enables = $(OWN) gate_enables $(MAKE) gate-enables GATE_RUNS=all SIM_THREADS=2
 ci_gate_enables_refuse = $(OWN) gate_enables_refuse $(MAKE) gate-enables-fails SIM_THREADS=2
 ci_mutant23_proof = $(OWN) mutant23_proof $(MAKE) mutant23-proof
+ci_mutant23_proof_refuses = $(OWN) mutant23_proof_refuses $(MAKE) mutant23-proof-fails
 ci_function = $(MAKE) signoff-function SIGNOFF_FUNCTION=lock,design,bench,mutants SIGNOFF_FUNCTION_JOBS=$(CI_FUNCTION_JOBS)
 ci_coverage = $(MAKE) signoff-function SIGNOFF_FUNCTION=coverage SIGNOFF_FUNCTION_OUT=build/signoff/coverage \
 	SIGNOFF_FUNCTION_JOBS=$(CI_COVERAGE_JOBS)
@@ -594,6 +595,7 @@ ci_equivalence = $(OWN) equivalence $(MAKE) equivalence -o $(FLOW)/3_2_stitch.od
 
 ci-step-placement: ci-step-synthesis
 ci-step-gate_enables_refuse: ci-step-gate_enables
+ci-step-mutant23_proof_refuses: ci-step-mutant23_proof
 ci-step-floorplan_targets ci-step-early ci-step-equivalence: ci-step-placement
 
 $(addprefix ci-step-,$(CI_STEPS)): ci-step-%:

@@ -804,8 +804,8 @@ has ``base.chunk_in_digits`` at 1 unless it starts in CHUNK_SIZE at lane 0, so
 the mutant's accept equals the design's wherever it is captured. The helper
 invariants and the free inputs are listed in run 025. ``make
 mutant23-proof-fails`` must see the invariant fail from reset on a lane parse
-copy whose non-final passes also set ``chunk_in_digits``. The proof is a
-landing step.
+copy whose non-final passes also set ``chunk_in_digits``. Both are landing
+steps.
 
 B0 ECO
 ------

@@ -64,8 +64,7 @@ every pass sets ``chunk_in_digits`` from its hex run, which breaks the
 argument's premise that only a final pass in CHUNK_SIZE changes it. The check
 finds the mutant's accept differing from the design's at step 6 and the
 target passes only on that failure. The same check with ``z3`` took 12
-minutes, hence the other solver there. ``mutant23-proof`` runs as a landing
-step. The refusal does not, and was run once for this record.
+minutes, hence the other solver there. Both targets run as landing steps.
 
 What is not covered
 -------------------
