@@ -241,3 +241,14 @@ views are estimates.
      - n/a
      - n/a
      - n/a (no layout)
+   * - `025 <025_mutant_23.rst>`_
+     - 30d34a4
+     - proof by k-induction (depth 2) that mutant 23 leaves the chunk-size
+       digit accept unchanged in every P2 pass; refused on a broken lane
+       parse
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
