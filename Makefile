@@ -373,16 +373,35 @@ b0-transition-fails: $(B0_SDC) $(B0)/6_final.spef
 	else echo "the transition check did not refuse a limit of 20 ps (exit $$status)"; exit 1; fi
 
 # HAND-OFF VIEWS
-# For A0 and for B0: the routed layout, GDS, LEF abstract, a Liberty model at SS and at FF, the netlist with and
-# without taps and fillers, SPEF at each corner (the kit has one set of extraction rules, so the three are one
+# For A0 and for B0: the routed layout, GDS, LEF abstract, a Liberty model of each mode at SS and at FF, the netlist
+# with and without taps and fillers, SPEF at each corner (the kit has one set of extraction rules, so the three are one
 # extraction) and the constraints of each mode. Every view is read back by OpenROAD or KLayout before the target
 # passes.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
 
+# SHIFT-MODE KIT
+# In the kit's clock gate views the clock arcs under a "when" condition carry only the falling edge. OpenROAD's
+# timer drops a gate's unconditional clock arc once case analysis makes one of those conditions true, as
+# scan_mode does in shift, so no rising edge passes a gate and the registers behind it go untimed. Shift mode is
+# timed against a copy of the kit whose sequential views have the conditional clock arcs removed. Every other
+# file is a link to the kit's own.
+SHIFT_KIT := $(HANDOFF)/shift_kit
+SHIFT_SEQ_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,$(SHIFT_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(SHIFT_KIT)/links:
+	rm -rf $(SHIFT_KIT) && mkdir -p $(SHIFT_KIT)/lib/NLDM
+	for entry in $(abspath $(PLATFORM_DIR))/*; do [ "$$(basename $$entry)" = lib ] || ln -s $$entry $(SHIFT_KIT)/; done
+	for file in $(abspath $(PLATFORM_DIR))/lib/NLDM/*; do ln -s $$file $(SHIFT_KIT)/lib/NLDM/; done
+	touch $@
+
+$(SHIFT_SEQ_LIBS): $(SHIFT_KIT)/lib/NLDM/%: $(SHIFT_KIT)/links $(call content,scripts/icg_liberty.py)
+	rm -f $@
+	python3 scripts/icg_liberty.py --lib $(PLATFORM_DIR)/lib/NLDM/$* --out $@
+
 # The constraints are plain SDC, written from the source constraints and the layout's clock arrivals, and the
-# timing models are written under them. The abstract must keep the committed outline and pins, and the functional
-# slack under the hand-off constraints must be that under the source ones.
+# timing models of each mode are written under them. The abstract must keep the committed outline and pins, and
+# the functional slack under the hand-off constraints must be that under the source ones.
 # handoff_views STEPPING LAYOUT SDC_FOLDER ORIGIN
 define handoff_views
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/logs
@@ -393,41 +412,51 @@ cp $(2)/6_final_logic.v $(HANDOFF)/$(1)/$(TOP).v
 cp $(2)/6_final_physical.v $(HANDOFF)/$(1)/$(TOP)_physical.v
 for corner in SS TT FF; do cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(TOP)_$$corner.spef; done
 scripts/handoff_sdc.sh $(2)/6_final_logic.v $(2)/6_final.spef $(3) "$(4)" $(HANDOFF)/$(1) $(TOP) $(HANDOFF_THREADS)
-sed '/^set_driving_cell/d' $(HANDOFF)/$(1)/$(TOP)_func.sdc > $(HANDOFF)/$(1)/logs/model.sdc
-! grep -q set_driving_cell $(HANDOFF)/$(1)/logs/model.sdc
-pids=""; for corner in SS FF; do \
-	FLOW_OUT=$(HANDOFF)/$(1) FLOW_THREADS=2 HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_CORNER=$$corner \
-		HANDOFF_SDC=$(HANDOFF)/$(1)/logs/model.sdc $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/views_$$corner.log 2>&1 & \
-	pids="$$pids $$!"; done; \
+for mode in func shift; do \
+	sed '/^set_driving_cell/d' $(HANDOFF)/$(1)/$(TOP)_$$mode.sdc > $(HANDOFF)/$(1)/logs/model_$$mode.sdc; \
+	! grep -q set_driving_cell $(HANDOFF)/$(1)/logs/model_$$mode.sdc || exit 1; done
+pids=""; for mode in func shift; do for corner in SS FF; do \
+	kit=$(PLATFORM_DIR); [ $$mode = func ] || kit=$(SHIFT_KIT); \
+	PLATFORM_DIR=$$kit FLOW_OUT=$(HANDOFF)/$(1) FLOW_THREADS=2 HANDOFF_VIEWS=$(HANDOFF)/$(1) HANDOFF_MODE=$$mode \
+		HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/$(1)/logs/model_$$mode.sdc \
+		$(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/views_$${mode}_$$corner.log 2>&1 & \
+	pids="$$pids $$!"; done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	if [ $$status -ne 0 ]; then tail -20 $(HANDOFF)/$(1)/logs/views_*.log; exit 1; fi
+	if [ $$status -ne 0 ]; then tail -n 20 $(HANDOFF)/$(1)/logs/views_*.log; exit 1; fi
+grep -h '^shift mode' $(HANDOFF)/$(1)/logs/views_shift_*.log
 python3 scripts/check_abstract.py --lef $(HANDOFF)/$(1)/$(TOP).lef --macro $(TOP) --places flow/pin_places.tcl \
 	--settings flow/config.tcl
 $(call handoff_readback,$(HANDOFF)/$(1))
 python3 scripts/compare_slack.py --source $(HANDOFF)/$(1)/logs/source_slack_func.txt \
 	--plain $(HANDOFF)/$(1)/logs/slack_func.txt --label "$(1) func"
+for corner in SS FF; do python3 scripts/check_shift_model.py --lib $(HANDOFF)/$(1)/$(TOP)_shift_$$corner.lib \
+	--netlist $(HANDOFF)/$(1)/$(TOP).v || exit 1; done
 endef
 
+# Shift mode is timed twice on the physical netlist: against the corrected clock gate views, where every register
+# must be timed, and against the kit's own, for the figure that the correction gains.
 # handoff_readback FOLDER
 define handoff_readback
-pids=""; for part in abstract logic physical layout; do \
-	READBACK_VIEWS=$(1) READBACK_PART=$$part openroad -no_init -threads 1 -exit scripts/handoff_readback.tcl \
-		> $(1)/logs/readback_$$part.log 2>&1 & pids="$$pids $$!"; done; \
+pids=""; for part in abstract logic physical physical_kit layout; do \
+	kit=$(PLATFORM_DIR); [ $$part = physical ] && kit=$(SHIFT_KIT); \
+	PLATFORM_DIR=$$kit READBACK_VIEWS=$(1) READBACK_PART=$$part openroad -no_init -threads 1 -exit \
+		scripts/handoff_readback.tcl > $(1)/logs/readback_$$part.log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for part in abstract logic physical layout; do \
+	for part in abstract logic physical physical_kit layout; do \
 		grep -q "^READBACK PASS $$part" $(1)/logs/readback_$$part.log || { echo "FAIL $(1): $$part view"; \
 			grep -E 'Error|error' $(1)/logs/readback_$$part.log | head -5; status=1; }; done; \
+	for part in physical_kit physical; do grep -h '^shift mode' $(1)/logs/readback_$$part.log || status=1; done; \
 	$(PYTHON_EXE) scripts/gds_readback.py --gds $(1)/$(TOP).gds --def $(1)/$(TOP).def --top $(TOP) || status=1; \
 	exit $$status
 endef
 
 handoff: handoff-a0 handoff-b0
 
-handoff-a0: $(FLOW)/6_final.gds $(FLOW)/6_final_logic.v $(FLOW)/6_final.spef
+handoff-a0: $(FLOW)/6_final.gds $(FLOW)/6_final_logic.v $(FLOW)/6_final.spef $(SHIFT_SEQ_LIBS)
 	$(call handoff_views,a0,$(FLOW),constraints,constraints/MODE.sdc and the clock arrivals of the routed A0)
 	@echo "hand-off views of A0 in $(HANDOFF)/a0"
 
-handoff-b0: $(B0)/6_final.gds $(B0)/6_final_logic.v $(B0)/6_final.spef $(B0_SDC)
+handoff-b0: $(B0)/6_final.gds $(B0)/6_final_logic.v $(B0)/6_final.spef $(B0_SDC) $(SHIFT_SEQ_LIBS)
 	$(call handoff_views,b0,$(B0),$(B0),constraints/MODE.sdc with eco/MODE.sdc.patch and the clock arrivals of the routed B0)
 	cp eco/b0_eco.tcl eco/func.sdc.patch eco/shift.sdc.patch $(B0)/reports/b0_eco.txt $(HANDOFF)/b0/
 	@echo "hand-off views of B0 in $(HANDOFF)/b0"
@@ -444,7 +473,43 @@ handoff-fails:
 		echo "the read-back refused a Liberty model cut in half"; \
 	else echo "the read-back did not refuse the cut Liberty model (exit $$status)"; exit 1; fi
 
-.PHONY: handoff-sdc-fails handoff-abstract-fails
+# Sequential views without conditional clock arcs, a shift model cut in half, a shift model whose scan_out[3] has
+# lost its clock-to-output arcs, and shift mode timed against the kit's own clock gate views must each be refused.
+handoff-shift-fails: $(SHIFT_SEQ_LIBS)
+	@test -f $(HANDOFF)/a0/$(TOP)_shift_SS.lib || { echo "run make handoff-a0 first"; exit 1; }
+	rm -rf $(HANDOFF)/shift_bad && mkdir -p $(HANDOFF)/shift_bad/logs
+	@python3 scripts/icg_liberty.py --lib $(SHIFT_KIT)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		--out $(HANDOFF)/shift_bad/seq.lib > $(HANDOFF)/shift_bad/seq.log; status=$$?; cat $(HANDOFF)/shift_bad/seq.log; \
+	if [ $$status -eq 1 ] && [ ! -e $(HANDOFF)/shift_bad/seq.lib ] \
+		&& grep -q 'ICGx1_ASAP7_75t_L: 1 unconditional and 0 conditional clock arcs' $(HANDOFF)/shift_bad/seq.log; then \
+		echo "the clock gate correction refused views that it had already corrected"; \
+	else echo "the clock gate correction did not refuse the corrected views (exit $$status)"; exit 1; fi
+	for file in $(HANDOFF)/a0/$(TOP)*; do ln -f $$file $(HANDOFF)/shift_bad/; done
+	rm $(HANDOFF)/shift_bad/$(TOP)_shift_SS.lib
+	head -c $$(( $$(stat -c %s $(HANDOFF)/a0/$(TOP)_shift_SS.lib) / 2 )) $(HANDOFF)/a0/$(TOP)_shift_SS.lib \
+		> $(HANDOFF)/shift_bad/$(TOP)_shift_SS.lib
+	@READBACK_VIEWS=$(HANDOFF)/shift_bad READBACK_PART=abstract openroad -no_init -threads 1 -exit scripts/handoff_readback.tcl \
+		> $(HANDOFF)/shift_bad/logs/readback_abstract.log 2>&1; status=$$?; tail -n 1 $(HANDOFF)/shift_bad/logs/readback_abstract.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^READBACK PASS' $(HANDOFF)/shift_bad/logs/readback_abstract.log \
+		&& grep -q '_shift_SS.lib' $(HANDOFF)/shift_bad/logs/readback_abstract.log; then \
+		echo "the read-back refused a shift model cut in half"; \
+	else echo "the read-back did not refuse the cut shift model (exit $$status)"; exit 1; fi
+	awk '/^ *pin\("scan_out\[3\]"\)/ { pin = 1 } pin && /^    \}/ { pin = 0 } pin { sub(/rising_edge/, "combinational") } { print }' \
+		$(HANDOFF)/a0/$(TOP)_shift_FF.lib > $(HANDOFF)/shift_bad/$(TOP)_shift_FF.lib
+	@python3 scripts/check_shift_model.py --lib $(HANDOFF)/shift_bad/$(TOP)_shift_FF.lib --netlist $(HANDOFF)/a0/$(TOP).v \
+		> $(HANDOFF)/shift_bad/model.log; status=$$?; cat $(HANDOFF)/shift_bad/model.log; \
+	if [ $$status -eq 1 ] && grep -q '^MISS scan_out\[3\] ' $(HANDOFF)/shift_bad/model.log \
+		&& [ "$$(grep -c '^MISS' $(HANDOFF)/shift_bad/model.log)" -eq 1 ]; then \
+		echo "the shift model check refused a model without clock-to-output arcs on scan_out[3]"; \
+	else echo "the shift model check did not refuse the model as expected (exit $$status)"; exit 1; fi
+	@PLATFORM_DIR=$(PLATFORM_DIR) READBACK_VIEWS=$(HANDOFF)/shift_bad READBACK_PART=physical openroad -no_init -threads 1 \
+		-exit scripts/handoff_readback.tcl > $(HANDOFF)/shift_bad/logs/readback_physical.log 2>&1; status=$$?; \
+	grep -E '^shift mode|registers have no timed check' $(HANDOFF)/shift_bad/logs/readback_physical.log; \
+	if [ $$status -ne 0 ] && grep -q 'registers have no timed check in shift mode' $(HANDOFF)/shift_bad/logs/readback_physical.log; then \
+		echo "the read-back refused shift mode timed against the kit's own clock gate views"; \
+	else echo "the read-back did not refuse the untimed registers (exit $$status)"; exit 1; fi
+
+.PHONY: handoff-shift-fails handoff-sdc-fails handoff-abstract-fails
 
 # A hand-off SDC that sources a file, and one that holds a command outside SDC, must both be refused, and the
 # read-back must stop at the first.

@@ -54,24 +54,26 @@ switch $part {
     }]
     if {[lsort $signal_pins] ne $ports} { error "the abstract's pins differ from the netlist's ports" }
     puts "abstract: $design, [llength $pins] pins, [microns [$master getWidth]] x [microns [$master getHeight]] um"
-    foreach corner {SS FF} {
-      read_liberty [need $views/${design}_$corner.lib]
-      set cell [get_lib_cells -quiet ${design}_$corner/$design]
-      if {$cell eq ""} { error "$views/${design}_$corner.lib has no cell $design" }
-      set lib_pins [get_lib_pins -quiet ${design}_$corner/$design/*]
+    foreach model [list ${design}_SS ${design}_FF ${design}_shift_SS ${design}_shift_FF] {
+      read_liberty [need $views/$model.lib]
+      set cell [get_lib_cells -quiet $model/$design]
+      if {$cell eq ""} { error "$views/$model.lib has no cell $design" }
+      set lib_pins [get_lib_pins -quiet $model/$design/*]
       if {[llength $lib_pins] < [llength $signal_pins]} {
-        error "$views/${design}_$corner.lib has [llength $lib_pins] pins against [llength $signal_pins] in the abstract"
+        error "$views/$model.lib has [llength $lib_pins] pins against [llength $signal_pins] in the abstract"
       }
       set arcs [llength [concat {*}[get_timing_edges -of_objects $cell]]]
-      if {!$arcs} { error "$views/${design}_$corner.lib has no timing arc" }
-      puts "model $corner: [llength $lib_pins] pins, $arcs arcs"
+      if {!$arcs} { error "$views/$model.lib has no timing arc" }
+      puts "model $model: [llength $lib_pins] pins, $arcs arcs"
     }
   }
-  logic - physical {
+  logic - physical - physical_kit {
     # NETLIST, CONSTRAINTS AND PARASITICS
+    # The shift figure with the kit's own clock gate views needs the slow corner only.
+    set corners [expr {$part eq "physical_kit" ? {SS} : {SS TT FF}}]
     set lib $platform/lib/NLDM
-    define_corners SS TT FF
-    foreach corner {SS TT FF} {
+    define_corners {*}$corners
+    foreach corner $corners {
       foreach vt $flavours {
         set flavour [dict get {L LVT SL SLVT} $vt]
         read_liberty -corner $corner $lib/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
@@ -99,7 +101,7 @@ switch $part {
     rename ::readback_source ::source
     if {$failed} { error $message }
     if {[llength [all_clocks]] != 2} { error "$views/${design}_$mode.sdc gives [llength [all_clocks]] clocks" }
-    foreach corner {SS TT FF} {
+    foreach corner $corners {
       read_spef -corner $corner [need $views/${design}_$corner.spef]
     }
     with_output_to_variable annotation { report_parasitic_annotation }
@@ -111,19 +113,30 @@ switch $part {
     if {![llength $ends]} { error "no timed path in $mode mode" }
     puts [format "setup WNS at SS in %s mode: %.1f ps" $mode [sta::time_sta_ui [[lindex $ends 0] slack]]]
 
+    # TIMED REGISTERS IN SHIFT MODE
+    if {$mode eq "shift"} {
+      source [file join [file dirname [info script]] .. flow timed_registers.tcl]
+      lassign [timed_registers -corner SS] registers untimed endpoints
+      puts "shift mode, clock gate views of $platform: $endpoints timed endpoints,\
+        $untimed of $registers registers without a timed check"
+      if {$untimed && $part eq "physical"} { error "$untimed registers have no timed check in shift mode" }
+    }
+
     # SLACK AT EACH CORNER
-    set figures [open $views/logs/slack_$mode.txt w]
-    foreach corner {SS TT FF} {
-      foreach side {max min} {
-        foreach {paths options} [list all {} inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
-          set ends [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
-            -sort_by_slack {*}$options]
-          set slack [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
-          puts $figures "$corner $side $paths $slack"
+    if {$part ne "physical_kit"} {
+      set figures [open $views/logs/slack_$mode.txt w]
+      foreach corner $corners {
+        foreach side {max min} {
+          foreach {paths options} [list all {} inputs [list -from [all_inputs -no_clocks]] outputs [list -to [all_outputs]]] {
+            set ends [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+              -sort_by_slack {*}$options]
+            set slack [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "none"}]
+            puts $figures "$corner $side $paths $slack"
+          }
         }
       }
+      close $figures
     }
-    close $figures
   }
   layout {
     # ROUTED DEF

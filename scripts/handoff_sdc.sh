@@ -12,8 +12,7 @@ mkdir -p "$logs"
 
 # CLOCK ARRIVALS
 # One session for each corner, as sign-off times them, at most JOBS at once. The tree's delays are the same in
-# every mode, and in shift mode the kit's clock gate views stop the clock at the gates (their arc holds a
-# condition), so the functional constraints serve both modes.
+# every mode, so the arrivals under the functional constraints serve both modes.
 pids=()
 corners=(SS TT FF)
 for corner in "${corners[@]}"; do
