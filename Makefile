@@ -379,6 +379,10 @@ b0-transition-fails: $(B0_SDC) $(B0)/6_final.spef
 # passes.
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
+# The abstract's outline and pins are compared with the committed die, core and pin places, and its supply straps
+# with those that the grid settings give on the kit's rows.
+ABSTRACT_REFERENCE := --places flow/pin_places.tcl --settings flow/config.tcl --power flow/power.tcl \
+	--site-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 # SHIFT-MODE KIT
 # In the kit's clock gate views the clock arcs under a "when" condition carry only the falling edge. OpenROAD's
@@ -424,8 +428,7 @@ pids=""; for mode in func shift; do for corner in SS FF; do \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(HANDOFF)/$(1)/logs/views_*.log; exit 1; fi
 grep -h '^shift mode' $(HANDOFF)/$(1)/logs/views_shift_*.log
-python3 scripts/check_abstract.py --lef $(HANDOFF)/$(1)/$(TOP).lef --macro $(TOP) --places flow/pin_places.tcl \
-	--settings flow/config.tcl
+python3 scripts/check_abstract.py --lef $(HANDOFF)/$(1)/$(TOP).lef --macro $(TOP) $(ABSTRACT_REFERENCE)
 $(call handoff_readback,$(HANDOFF)/$(1))
 python3 scripts/compare_slack.py --source $(HANDOFF)/$(1)/logs/source_slack_func.txt \
 	--plain $(HANDOFF)/$(1)/logs/slack_func.txt --label "$(1) func"
@@ -532,19 +535,31 @@ handoff-sdc-fails:
 		echo "the read-back refused constraints that source a file"; \
 	else echo "the read-back did not refuse the constraints that source a file (exit $$status)"; exit 1; fi
 
-# An abstract with one pin a track higher than committed must be refused, naming that pin.
+# An abstract with one pin a track higher than committed must be refused, naming that pin, and so must one that
+# lacks the west VDD strap and has a VSS strap moved east by 0.2 um.
 handoff-abstract-fails:
 	@test -f $(HANDOFF)/a0/$(TOP).lef || { echo "run make handoff-a0 first"; exit 1; }
 	rm -rf $(HANDOFF)/abstract_bad && mkdir -p $(HANDOFF)/abstract_bad
 	awk '/^  PIN core_rst_n$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; pin = 0 } { print }' \
 		$(HANDOFF)/a0/$(TOP).lef > $(HANDOFF)/abstract_bad/$(TOP).lef
-	@python3 scripts/check_abstract.py --lef $(HANDOFF)/abstract_bad/$(TOP).lef --macro $(TOP) \
-		--places flow/pin_places.tcl --settings flow/config.tcl > $(HANDOFF)/abstract_bad.log; status=$$?; \
-	cat $(HANDOFF)/abstract_bad.log; \
+	@python3 scripts/check_abstract.py --lef $(HANDOFF)/abstract_bad/$(TOP).lef --macro $(TOP) $(ABSTRACT_REFERENCE) \
+		> $(HANDOFF)/abstract_bad.log; status=$$?; cat $(HANDOFF)/abstract_bad.log; \
 	if [ $$status -eq 1 ] && grep -q '^MISS pin core_rst_n is M4' $(HANDOFF)/abstract_bad.log \
 		&& [ "$$(grep -c '^MISS' $(HANDOFF)/abstract_bad.log)" -eq 1 ]; then \
 		echo "the abstract check refused a LEF with core_rst_n moved by one track"; \
 	else echo "the abstract check did not refuse the moved pin as expected (exit $$status)"; exit 1; fi
+	awk '/^  PIN (VDD|VSS)$$/ { net = $$2 } /^  END (VDD|VSS)$$/ { net = "" } \
+		net == "VDD" && $$1 == "RECT" && $$2 == 2.36 { next } \
+		net == "VSS" && $$1 == "RECT" && $$2 == 134.66 { $$2 += 0.2; $$4 += 0.2 } { print }' \
+		$(HANDOFF)/a0/$(TOP).lef > $(HANDOFF)/abstract_bad/supply.lef
+	@python3 scripts/check_abstract.py --lef $(HANDOFF)/abstract_bad/supply.lef --macro $(TOP) $(ABSTRACT_REFERENCE) \
+		> $(HANDOFF)/abstract_bad_supply.log; status=$$?; cat $(HANDOFF)/abstract_bad_supply.log; \
+	if [ $$status -eq 1 ] && grep -q '^MISS supply pin VDD has no M9 strap at x = 3.160 um' $(HANDOFF)/abstract_bad_supply.log \
+		&& grep -q '^MISS supply pin VSS has no M9 strap at x = 135.460 um' $(HANDOFF)/abstract_bad_supply.log \
+		&& grep -q '^MISS supply pin VSS has M9 134.86 ' $(HANDOFF)/abstract_bad_supply.log \
+		&& [ "$$(grep -c '^MISS' $(HANDOFF)/abstract_bad_supply.log)" -eq 3 ]; then \
+		echo "the abstract check refused a LEF with a VDD strap missing and a VSS strap moved"; \
+	else echo "the abstract check did not refuse the missing and moved straps as expected (exit $$status)"; exit 1; fi
 
 # WHOLE SIGN-OFF
 # Every stage from a clean checkout to GDS for A0 and the B0 ECO on it, the sign-off command on both over both

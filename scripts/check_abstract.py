@@ -35,6 +35,56 @@ def read_places(path):
     return pins
 
 
+def read_site(path, name):
+    """Width and height of a site in a cell LEF."""
+    inside = False
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if words[:2] == ["SITE", name]:
+            inside = True
+        elif inside and words[:1] == ["SIZE"] and len(words) == 4 and words[2] == "BY":
+            return float(words[1]), float(words[3])
+        elif inside and words[:1] == ["END"]:
+            break
+    raise ValueError(f"{path} gives site {name} no size")
+
+
+def find(pattern, text, path, what):
+    found = re.search(pattern, text, re.M)
+    if not found:
+        raise ValueError(f"{path}: no {what}")
+    return found
+
+
+def supply_straps(power_path, row_height, core):
+    """The pin straps that the grid settings give, as {use: [(layer, rect)]}, from the core grid's pin layer, its
+    strap pitch in rows, the pair's width and offset and the rails' width."""
+    text = open(power_path).read()
+    grid = find(r"^define_pdn_grid -name core .*-pins (\w+) -starts_with (POWER|GROUND)\s*$", text, power_path,
+                "core grid with its pin layer and first net")
+    layer, first = grid.groups()
+    rows = int(find(r"^set strap_pitch \[microns \[expr \{(\d+) \* \$row_height\}\]\]\s*$", text, power_path,
+                    "strap pitch in rows").group(1))
+    pair = find(rf"^add_pairs core {layer} (\S+) \$strap_pitch (\S+)\s*$", text, power_path, f"{layer} pair")
+    width, offset = (float(value) for value in pair.groups())
+    rail = float(find(r"^add_pdn_stripe -grid core -layer M1 -width (\S+) -followpins\s*$", text, power_path,
+                      "M1 rails").group(1))
+
+    # Each pair splits its pitch evenly, the offset counts from the core's west edge to the first strap's centre,
+    # and the straps run over the rails at the core's south and north edges.
+    pitch = rows * row_height
+    second = "GROUND" if first == "POWER" else "POWER"
+    straps = {first: [], second: []}
+    for use, start in ((first, core[0] + offset), (second, core[0] + offset + pitch / 2)):
+        centre = start
+        while centre < core[2] - TOLERANCE:
+            straps[use].append((layer, (centre - width / 2, core[1] - rail / 2, centre + width / 2, core[3] + rail / 2)))
+            centre += pitch
+    if not straps[first] or not straps[second]:
+        raise ValueError(f"{power_path}: the settings give no {layer} strap inside the core")
+    return straps
+
+
 def read_lef(path, macro):
     """Size, origin and {pin: (use, [(layer, rect)])} of one macro."""
     size, origin, pins = None, (0.0, 0.0), {}
@@ -79,10 +129,16 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--places", required=True, help="the committed pin places")
-    parser.add_argument("--settings", required=True, help="the flow settings with die_area")
+    parser.add_argument("--settings", required=True, help="the flow settings with die_area, core_area and site")
+    parser.add_argument("--power", required=True, help="the power grid script")
+    parser.add_argument("--site-lef", required=True, help="the cell LEF with the rows' site")
     args = parser.parse_args()
 
-    die = [float(value) for value in read_settings(args.settings)["die_area"].split()]
+    settings = read_settings(args.settings)
+    die = [float(value) for value in settings["die_area"].split()]
+    core = [float(value) for value in settings["core_area"].split()]
+    row_height = read_site(args.site_lef, settings["site"])[1]
+    straps = supply_straps(args.power, row_height, core)
     places = read_places(args.places)
     size, origin, pins = read_lef(args.lef, args.macro)
     misses = []
@@ -111,14 +167,35 @@ def main():
             misses.append(f"pin {name} is {built_layer} {' '.join(f'{v:g}' for v in built)}, committed "
                           f"{layer} {' '.join(f'{v:.3f}' for v in rect)}")
 
+    # SUPPLY PINS
+    supply = {name: (use, shapes) for name, (use, shapes) in pins.items() if use in ("POWER", "GROUND")}
+    for use in ("POWER", "GROUND"):
+        names = sorted(name for name, (kind, _) in supply.items() if kind == use)
+        if len(names) != 1:
+            misses.append(f"{len(names)} {use.lower()} pins in the abstract ({', '.join(names) or 'none'})")
+            continue
+        name = names[0]
+        built = list(supply[name][1])
+        for layer, rect in straps[use]:
+            match = next((shape for shape in built if shape[0] == layer
+                          and all(abs(a - b) <= TOLERANCE for a, b in zip(shape[1], rect))), None)
+            if match:
+                built.remove(match)
+            else:
+                misses.append(f"supply pin {name} has no {layer} strap at x = {(rect[0] + rect[2]) / 2:.3f} um "
+                              f"({' '.join(f'{v:.3f}' for v in rect)})")
+        for layer, rect in built:
+            misses.append(f"supply pin {name} has {layer} {' '.join(f'{v:g}' for v in rect)}, which the grid "
+                          f"settings do not give")
+
     for miss in misses:
         print(f"MISS {miss}")
-    supply = len(pins) - len(signal)
     if misses:
         print(f"ABSTRACT FAIL {args.lef}: {len(misses)} differences from the committed outline and pins")
         return 1
-    print(f"abstract {args.lef}: {size[0]} x {size[1]} um and {len(signal)} signal pins as committed "
-          f"({supply} supply pins not compared)")
+    counts = ", ".join(f"{name} {len(shapes)}" for name, (_, shapes) in sorted(supply.items()))
+    print(f"abstract {args.lef}: {size[0]} x {size[1]} um, {len(signal)} signal pins and the supply straps "
+          f"({counts}) as committed")
     return 0
 
 
