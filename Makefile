@@ -497,6 +497,7 @@ handoff-shift-fails: $(SHIFT_SEQ_LIBS)
 		&& grep -q '_shift_SS.lib' $(HANDOFF)/shift_bad/logs/readback_abstract.log; then \
 		echo "the read-back refused a shift model cut in half"; \
 	else echo "the read-back did not refuse the cut shift model (exit $$status)"; exit 1; fi
+	rm $(HANDOFF)/shift_bad/$(TOP)_shift_FF.lib
 	awk '/^ *pin\("scan_out\[3\]"\)/ { pin = 1 } pin && /^    \}/ { pin = 0 } pin { sub(/rising_edge/, "combinational") } { print }' \
 		$(HANDOFF)/a0/$(TOP)_shift_FF.lib > $(HANDOFF)/shift_bad/$(TOP)_shift_FF.lib
 	@python3 scripts/check_shift_model.py --lib $(HANDOFF)/shift_bad/$(TOP)_shift_FF.lib --netlist $(HANDOFF)/a0/$(TOP).v \
