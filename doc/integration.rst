@@ -26,6 +26,7 @@ No pin is on the north edge. Places are the pin centres in run 018. The
 outline and every pin are fixed at these places for later layouts:
 ``flow/pin_places.tcl`` gives each pin's layer, centre and size, and
 ``make handoff`` fails on a LEF abstract that differs from it or from the die.
+The supply pins are compared as well (see Power).
 
 ====================================  =====  =====  ===================
 ports                                 edge   layer  place (um)
@@ -153,15 +154,62 @@ chain    clock         length (flip-flops)
 15       ``reg_clk``   92
 =======  ============  ===================
 
+Timing in shift mode
+~~~~~~~~~~~~~~~~~~~~
+
+The parent times shift mode with ``scan_en`` and ``scan_mode`` held at 1, as
+the shift constraints do. Either of two sets of views serves:
+
+- the shift-mode Liberty models, ``gallery_hdp_shift_SS.lib`` and
+  ``gallery_hdp_shift_FF.lib``, with the parent's own shift constraints. They
+  hold the setup and hold checks of the chain inputs and the clock-to-output
+  arcs of the chain outputs on each chain's clock, and the other ports' arcs
+  as shift mode times them. They are valid only with both enables at 1 and
+  have no arcs on ``scan_en`` or ``scan_mode``.
+- the netlist, SPEF and ``gallery_hdp_shift.sdc``, with clock gate views whose
+  clock arc passes both edges while the gate is open.
+
+The second needs care in OpenROAD. In the kit's clock gate views (``ICG``
+cells) the clock-to-output arcs under a ``when`` condition carry only the
+falling edge, and OpenROAD's timer drops a gate's unconditional arc once case
+analysis makes one of those conditions true, as ``scan_mode`` at 1 does. No
+rising edge then reaches the 243 gates' registers and SRAMs, and most
+registers go untimed while ``check_setup`` still counts them as clocked. On
+A0 and on B0, with the kit's own views, 23,227 of the 26,492 registers and
+macros have no timed check and 7,384 endpoints are timed; with the
+conditional clock arcs removed every one is timed, on 53,445 endpoints (run
+026). Shift setup at SS then has 6.5 ns to spare, and hold at FF is the
+functional mode's (+9.1 ps in A0, +4.1 ps in B0). ``make handoff`` writes
+such a copy of the kit's sequential views from the kit
+(``scripts/icg_liberty.py``), times shift mode against it and fails if a
+register is left untimed. The router's timer keeps the unconditional arc, and
+the shift models that it writes are the same with either set of views.
+
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.63 V at SS (0.7 V at TT).
 Its grid ends in M9 straps 1.6 um wide at a 5.4 um pitch a rail, vertical,
-over the whole die, under M8 straps of the same size; the parent joins the M9
-straps from its bumps. The IR-drop figures assume one bump a rail every
-43.2 um on a square lattice centred on the die, the VSS lattice half a pitch
-from the VDD one in x and y (28 points a rail on this die).
+across the core, under M8 straps of the same size; the parent joins the M9
+straps from its bumps. The straps are the abstract's supply pins:
+
+====  =======  =====================================  =================
+pin   straps   centres (um)                           extent in y (um)
+====  =======  =====================================  =================
+VDD   52       x = 3.16 + 5.4 k, k = 0 to 51          2.151 to 185.769
+VSS   51       x = 5.86 + 5.4 k, k = 0 to 50          2.151 to 185.769
+====  =======  =====================================  =================
+
+These follow from the grid settings in ``flow/power.tcl`` and the core in
+``flow/config.tcl``: the pitch is 20 rows of 0.27 um, the first VDD strap is
+centred 1.0 um inside the core's west edge and each VSS strap half a pitch
+east of a VDD strap, and the straps end 9 nm beyond the core, over the outer
+half of the edge rails. ``make handoff`` derives the straps from those
+settings and fails on an abstract that misses one, moves one or adds one.
+
+The IR-drop figures assume one bump a rail every 43.2 um on a square lattice
+centred on the die, the VSS lattice half a pitch from the VDD one in x and y
+(28 points a rail on this die).
 
 =====================  ===================  =======================
 figure                 value                source
@@ -201,6 +249,8 @@ DEF                       ``gallery_hdp.def``
 GDS                       ``gallery_hdp.gds``
 LEF abstract              ``gallery_hdp.lef``
 Liberty model, SS and FF  ``gallery_hdp_SS.lib``, ``gallery_hdp_FF.lib``
+shift-mode Liberty model  ``gallery_hdp_shift_SS.lib``,
+                          ``gallery_hdp_shift_FF.lib``
 netlist                   ``gallery_hdp.v`` (no taps or fillers),
                           ``gallery_hdp_physical.v`` (every cell)
 SPEF                      ``gallery_hdp_SS.spef``, ``gallery_hdp_TT.spef``,
@@ -211,8 +261,10 @@ B0 ECO (B0 only)          ``b0_eco.tcl``, its constraint patches and
 ========================  ===================================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
-parasitics. Each Liberty model is written from the functional hand-off
-constraints without their driving cell, one corner a session.
+parasitics. Each Liberty model is written from its mode's hand-off
+constraints without their driving cell, one corner a session. The read-back
+requires every chain port of a shift model to have its setup and hold checks
+or its clock-to-output arc on the chain's clock.
 
 Open items
 ----------

@@ -230,3 +230,14 @@ views are estimates.
      - none
      - 0 (deck: stock classes only)
      - 17,711 um2 of cells, 11,517 macros; 82.0 mW; B0 0.51% touched
+   * - `026 <026_shift_models.rst>`_
+     - f9034f3
+     - hand-off views of the release 1.1 A0 and B0 with shift-mode models;
+       shift mode timed with every register, supply straps compared
+     - +4.0 (read-back, func); B0 +2.8
+     - 0
+     - +9.1 (read-back, FF, func and shift); B0 +4.1 (10 ps)
+     - n/a
+     - n/a
+     - shift endpoints timed at SS: 7,384 with the kit's clock gate views,
+       53,445 corrected
