@@ -159,8 +159,8 @@ Not checked
   meets the same arcs is for its owners.
 - The shift models were not timed inside a parent. The read-back reads them,
   checks pins and arcs and the chain ports' arcs, but times the netlist.
-- ``make handoff-fails``, ``handoff-sdc-fails`` and the rest of
-  ``make signoff`` were not run again.
+- ``make handoff-fails`` and ``make handoff-sdc-fails`` ran at a1f5661 and
+  still refuse their inputs. The rest of ``make signoff`` was not run.
 - The clock arrivals and the functional models still use the kit's own views,
   which time functional mode completely.
 - B1 takes the same recipe (``handoff_views`` with its own folder) and has
