@@ -252,3 +252,15 @@ views are estimates.
      - n/a
      - n/a
      - n/a
+   * - `026 <026_shift_models.rst>`_
+     - f9034f3
+     - hand-off views of an A0 and B0 of the release 1.1 RTL (not run 023's
+       layouts) with shift-mode models;
+       shift mode timed with every register, supply straps compared
+     - +4.0 (read-back, func); B0 +2.8
+     - 0
+     - +9.1 (read-back, FF, func and shift); B0 +4.1 (10 ps)
+     - n/a
+     - n/a
+     - shift endpoints timed at SS: 7,384 with the kit's clock gate views,
+       53,445 corrected
