@@ -510,9 +510,10 @@ handoff-b0: $(B0)/6_final.gds $(B0)/6_final_logic.v $(B0)/6_final.spef $(B0_SDC)
 	cp eco/b0_eco.tcl eco/func.sdc.patch eco/shift.sdc.patch $(B0)/reports/b0_eco.txt $(HANDOFF)/b0/
 	@echo "hand-off views of B0 in $(HANDOFF)/b0"
 
-handoff-b1: $(B1)/6_final.gds $(B1)/6_final_logic.v $(B1)/6_final.spef $(B0_SDC)
+handoff-b1: $(B1)/6_final.gds $(B1)/6_final_logic.v $(B1)/6_final.spef $(B0_SDC) $(SHIFT_SEQ_LIBS)
 	$(call handoff_views,b1,$(B1),$(B0),constraints/MODE.sdc with eco/MODE.sdc.patch and the clock arrivals of the routed B1)
-	cp eco/b1_eco.tcl eco/eco_timing.tcl $(B1)/reports/b1_eco.txt $(B1)/reports/b1_wires.txt $(HANDOFF)/b1/
+	cp eco/b1_eco.tcl eco/eco_timing.tcl eco/b1_rtl.patch eco/func.sdc.patch eco/shift.sdc.patch $(B1)/reports/b1_eco.txt \
+		$(B1)/reports/b1_wires.txt $(HANDOFF)/b1/
 	@echo "hand-off views of B1 in $(HANDOFF)/b1"
 
 # A Liberty model cut in half must fail the read-back.
