@@ -1,15 +1,65 @@
 Gallery-HDP integration notes
 =============================
 
-Gallery-HDP is delivered as one hardened block, ``gallery_hdp``, in two
+Gallery-HDP is delivered as one hardened block, ``gallery_hdp``, in three
 revisions. A0 is the block as closed. B0 is A0 with a hold and transition ECO
 for the revised aging guidance (10 ps hold uncertainty, 90 ps maximum data
-transition); it keeps A0's outline, pins, clock tree and SRAMs. Both have the
-ports, registers and behaviour of the Gallery-HDP interface. Figures are from
-the release 1.1 layouts of run 023 (A0 and B0 of the RTL frozen again at
-d5a22fb, with a clock gate at each SRAM) unless a row names another run. The
-outline and the pins are those of release 1.0, unchanged. Every figure on a
-path through an SRAM rests on the typical-only SRAM views and is an estimate.
+transition); it keeps A0's outline, pins, clock tree and SRAMs. B1 is B0 with
+one framing rule changed in metal alone. All three have the ports, registers
+and behaviour of the Gallery-HDP interface, but for that rule and the revision
+field. Figures are from the release 1.2 layouts (A0 of run 027, B0 of run 028,
+B1 of run 029, with the revision field and spare cells) unless a row names
+another run. The outline and the pins are those of release 1.0, unchanged.
+Every figure on a path through an SRAM rests on the typical-only SRAM views
+and is an estimate.
+
+Revisions
+---------
+
+Software tells the revisions apart by the revision field of ``CONFIG`` (bits
+7:4). Each bit comes from a tie cell, and a tie cell of the other value stands
+beside it, so a later metal change can set any bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 8 32 26
+
+   * - revision
+     - both Content-Length and Transfer-Encoding
+     - revision field
+     - differs from the one before
+     - masks changed
+   * - A0
+     - the chunked rule wins, Content-Length is ignored
+     - 0
+     - release 1.2's base: spare cells and the revision field
+     - all
+   * - B0
+     - as A0
+     - 0
+     - hold and transition repair: cells added, resized and moved
+     - base and metal
+   * - B1
+     - the flow goes OPAQUE (counted in ``OPAQUE_EVENTS``)
+     - 1
+     - framing rule and revision bit 0, on one spare cluster and a tie cell,
+       12 nets routed again
+     - M1 to M5 wires and V1 to V4 vias; no cell, fill, clock or supply
+       change
+
+B1's rule follows RFC 9112 (section 6.1 treats such a request as an error,
+section 11.2 names the pair as the means of request smuggling). B1 has one
+limit that the parent must cover: a framing name with whitespace before its
+colon (``Transfer-Encoding : chunked``) is an unknown name in every revision,
+so B1 follows a ``Content-Length`` that comes with it and makes no OPAQUE
+event, while a receiver that strips the whitespace reads both fields. RFC 9112
+section 5.1 requires such a request to be rejected with status 400, and the
+parent must do so ahead of the block. The name match sits on a loop that a
+metal change can't reach, so this is left to the next base revision.
+
+Each base holds 155 clusters of spare gates on a 17.28 um grid (inverters, a
+buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2 and AO22, all x1) for
+further metal-only changes; B1 uses one of them.
 
 Outline and pins
 ----------------
@@ -238,8 +288,10 @@ included, is therefore an estimate.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions under ``build/handoff/a0``
-and ``build/handoff/b0`` and reads each one back before it passes.
+``make handoff`` writes the views of the three revisions under
+``build/handoff/a0``, ``build/handoff/b0`` and ``build/handoff/b1`` and reads
+each one back before it passes. Their abstracts are the same: outline, signal
+pins and M9 supply straps.
 
 ========================  ===================================================
 view                      file
@@ -258,6 +310,9 @@ SPEF                      ``gallery_hdp_SS.spef``, ``gallery_hdp_TT.spef``,
 constraints (plain SDC)   ``gallery_hdp_func.sdc``, ``gallery_hdp_shift.sdc``
 B0 ECO (B0 only)          ``b0_eco.tcl``, its constraint patches and
                           ``b0_eco.txt`` (instances touched)
+B1 ECO (B1 only)          ``b1_eco.tcl``, the RTL and constraint patches,
+                          ``b1_eco.txt`` (spare gates used, nets rerouted,
+                          timing before and after) and ``b1_wires.txt``
 ========================  ===================================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
