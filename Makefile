@@ -810,7 +810,9 @@ gate-enables:
 		grep -q '^BENCH PASS' $(GATES)/$$run.log || { echo "$$run: no BENCH PASS"; verdict=1; }; \
 	done < $(GATES)/runs.txt; exit $$verdict
 
-# The RTL without the loader's term in the name-store gate enables must be refused on a name-store macro.
+# The RTL without the loader's term in the name-store gate enables must be refused on a name-store macro, and the
+# RTL whose bank read data registers capture in every cycle (sign-off's mutant 20, which the bench can't see) on
+# a bank.
 gate-enables-fails:
 	@mkdir -p $(GATES)/bad
 	sed 's/^\( *assign clock_enable = reserved\[macro\]\) | (loader_write & loader_macros\[macro\]);/\1;/' \
@@ -821,6 +823,14 @@ gate-enables-fails:
 	if [ $$status -eq 1 ] && grep -q '^GATES MISS name store' $$log && grep -q '^GATES FAIL' $$log; then \
 		echo "the gate-enable check refused the RTL without the loader's term"; \
 	else echo "the gate-enable check did not refuse the RTL without the loader's term (exit $$status)"; exit 1; fi
+	sed 's/^\( *read_pending <= \)ce & ~we;/\11'"'"'b1;/' rtl/hdp_sram_256x64.sv > $(GATES)/bad/hdp_sram_256x64.sv
+	@! cmp -s rtl/hdp_sram_256x64.sv $(GATES)/bad/hdp_sram_256x64.sv
+	@$(call run_gate_enables,$(patsubst rtl/hdp_sram_256x64.sv,$(GATES)/bad/hdp_sram_256x64.sv,$(RTL_FILES)),\
+		+test=workload,$(GATES)/bad/read_data.log); status=$$?; log=$(GATES)/bad/read_data.log; \
+	if [ $$status -eq 1 ] && grep -q '^GATES MISS bank [0-7] read data gate enable at 1 after a cycle with read 0' $$log \
+		&& grep -q '^BENCH PASS' $$log; then \
+		echo "the gate-enable check refused the RTL whose bank read data registers capture every cycle"; \
+	else echo "the gate-enable check did not refuse the bank read data registers that capture every cycle (exit $$status)"; exit 1; fi
 
 # MUTANT 23
 # Mutant 23 of sign-off's mutation check holds carried_csize at 1 in the lane parse's chunk-size digit accept and

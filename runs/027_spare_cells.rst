@@ -73,3 +73,21 @@ The margin is larger than release 1.1's from the same flow. We take it as the
 spread between netlists that synthesis gives for small changes of the RTL,
 not as an effect of the spare cells, which hold 1% of the cell area and no
 timing path.
+
+Mutants
+-------
+
+The mutant check passed on the changed RTL with two survivors of 30. One is
+mutant 23 (``carried_csize``), proved harmless by ``make mutant23-proof`` (run
+025). The other was drawn for the first time::
+
+  survivor 20 (all): rtl/hdp_sram_256x64.sv:40: 'ce & ~we' stuck at 1, in the logic of u_dict.gen_bank[5].u_bank.read_pending
+
+With it a bank's read data register takes the macro's output in every cycle,
+not only after a read. The lookup reads that register only in the cycle after
+its own read, so no port shows the difference and the locked bench passes. The
+gate-enable check now also holds each bank's and name-store macro's read data
+gate enable to the cycle after a real read, outside reset, in all twelve bench
+runs, and ``make gate-enables-fails`` sees it refuse the RTL with this mutant
+applied (119,936 cycles off their read in the workload run, while the bench
+itself passes). The mutant stays a survivor of sign-off's check.
