@@ -615,9 +615,9 @@ handoff-abstract-fails:
 	else echo "the abstract check did not refuse the missing and moved straps as expected (exit $$status)"; exit 1; fi
 
 # WHOLE SIGN-OFF
-# Every stage from a clean checkout to GDS for A0 and the B0 ECO on it, the sign-off command on both over both
-# modes and all corners, and the project's own checks. Each own check runs under scripts/own_check.sh, which
-# honours the pending list.
+# Every stage from a clean checkout to GDS for A0, the B0 ECO on it and the B1 ECO on B0, the sign-off command on
+# the three over both modes and all corners (B0 and B1 side by side after A0), and the project's own checks. Each
+# own check runs under scripts/own_check.sh, which honours the pending list.
 SIGNOFF_JOBS ?= 2
 # SIGNOFF_RECORD=--record writes the runs' main figures into runs/signoff.csv, and SIGNOFF_RELEASE=--release applies
 # the release bars, under which an open item fails. A release run takes both.
@@ -629,8 +629,12 @@ signoff:
 	$(MAKE) b0
 	$(MAKE) b1 $(B1)/1_synth.v b1-layout
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE); status=$$?; \
-	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
-	signoff run $(B1_CONFIG) --out build/signoff/$(TOP)_b1 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
+	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+		> build/signoff/$(TOP)_b0.log 2>&1 & b0=$$!; \
+	signoff run $(B1_CONFIG) --out build/signoff/$(TOP)_b1 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+		> build/signoff/$(TOP)_b1.log 2>&1 & b1=$$!; \
+	wait $$b0 || status=1; cat build/signoff/$(TOP)_b0.log; \
+	wait $$b1 || status=1; cat build/signoff/$(TOP)_b1.log; \
 	$(OWN) scan_shift $(MAKE) scan-shift || status=1; \
 	$(OWN) scan_shift_refuses $(MAKE) scan-shift-fails || status=1; \
 	$(OWN) reset_unknown $(MAKE) reset-x || status=1; \

@@ -264,3 +264,32 @@ views are estimates.
      - n/a
      - shift endpoints timed at SS: 7,384 with the kit's clock gate views,
        53,445 corrected
+   * - `027 <027_spare_cells.rst>`_
+     - e7acb24
+     - release 1.2's A0: revision field and 155 spare clusters; final,
+       whole sign-off (SIGNOFF PASS, 28 checks)
+     - +16.4 (sign-off); TT +138.1, FF +203.0
+     - 0
+     - +9.9 (sign-off, FF)
+     - none
+     - 0 (deck: stock classes only)
+     - 18,078 um2 of cells (169.5 of them spare), 11,517 macros; 82.0 mW
+   * - `028 <028_b0_spares.rst>`_
+     - e7acb24
+     - B0 on run 027's A0: 385 instances touched (0.35%), spares untouched
+     - +14.8 (ECO, sign-off extraction)
+     - 0
+     - +4.9 (ECO, FF, 10 ps)
+     - none
+     - n/a
+     - n/a
+   * - `029 <029_b1_eco.rst>`_
+     - 58b63b8
+     - B1 on run 028's B0: four spare gates and a tie cell, 12 nets routed
+       again, every other wire and every cell as B0's
+     - +14.8 (ECO, sign-off extraction)
+     - 0
+     - +4.9 (ECO, FF, 10 ps)
+     - none
+     - 0 router violations
+     - n/a
