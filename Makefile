@@ -619,6 +619,8 @@ handoff-abstract-fails:
 # the three over both modes and all corners (B0 and B1 side by side after A0), and the project's own checks. Each
 # own check runs under scripts/own_check.sh, which honours the pending list.
 SIGNOFF_JOBS ?= 2
+# B0's and B1's runs go side by side, each with this many jobs; two runs of five fit in 48 GB.
+SIGNOFF_ECO_JOBS ?= $(SIGNOFF_JOBS)
 # SIGNOFF_RECORD=--record writes the runs' main figures into runs/signoff.csv, and SIGNOFF_RELEASE=--release applies
 # the release bars, under which an open item fails. A release run takes both.
 SIGNOFF_RECORD ?=
@@ -629,9 +631,9 @@ signoff:
 	$(MAKE) b0
 	$(MAKE) b1 $(B1)/1_synth.v b1-layout
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE); status=$$?; \
-	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
 		> build/signoff/$(TOP)_b0.log 2>&1 & b0=$$!; \
-	signoff run $(B1_CONFIG) --out build/signoff/$(TOP)_b1 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	signoff run $(B1_CONFIG) --out build/signoff/$(TOP)_b1 -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
 		> build/signoff/$(TOP)_b1.log 2>&1 & b1=$$!; \
 	wait $$b0 || status=1; cat build/signoff/$(TOP)_b0.log; \
 	wait $$b1 || status=1; cat build/signoff/$(TOP)_b1.log; \
