@@ -999,7 +999,34 @@ We hold B1 to these checks (run 024):
   runs that the other rule changes.
 * ``make b1-model`` runs the model's tests on B1's model.
 
-B1 takes B0's constraints. Its layout is B0's with the metal change.
+B1 takes B0's constraints. Its layout is B0's with the metal change, made by
+``eco/b1_eco.tcl`` (``make b1-layout``) on B0's routed database:
+
+* The framing decision's phase register, bit 2, takes ``D(B0) | (first_valid
+  & first_te_seen & first_cl_seen & !first_chunk)``. OPAQUE and CHUNK_SIZE
+  differ only in that bit, and a Transfer-Encoding without a final
+  ``chunked`` already sets it, so this is B1's rule. The scan flip-flops
+  give QN only, so a NOR2 takes the two ``seen`` terms from their QN nets,
+  an AND2 the chunk term, the cluster's inverter the valid bit, and an AO22
+  ORs the product into the old D net on both inputs of its second term. The
+  gates are those of the unused cluster nearest the register.
+* Revision bit 0's reader moves from its tie-low cell's net to the tie-high
+  cell's beside it.
+* Only the changed nets lose their wires and are routed again; every other
+  wire stays. The script then compares B0's and B1's DEF: every cell, fill
+  included, every pin, the supply nets and every other net must be as B0 has
+  them, and the changed nets may use M1 to M7 only.
+* It times B1 as the B0 ECO does, on the extraction of ``flow/extract.tcl``:
+  setup at SS, hold at FF with 10 ps in both modes and transition against
+  90 ps. It stops with a ``MISS`` line and writes no B1 where one misses or
+  where the comparison finds a change outside the patch.
+
+Its report (``build/b1/reports/b1_eco.txt``) gives the spare gates used, the
+nets routed again, the layers they changed, and setup, hold and transition
+before and after. Sign-off's configuration of B1 holds B1 to B0's final
+layout in its ``[frozen]`` table (ports, clock tree, pins, outline, base
+layers, and V7 to M9 held) and proves B1's netlist equal to B1's RTL as
+synthesized.
 
 Changes after the freeze
 ------------------------
