@@ -41,7 +41,14 @@ read_sdc -read_dir /opt/signoff $sdc
 # The highest effort: at the default one the estimate missed the clock by 32 ps (FLOW-044) and the routed
 # layout by 26.5 ps at sign-off; at this one the estimate meets it and the layout's setup closes (run 017).
 # Synthesis then takes about ten minutes in place of three.
-synthesize -effort max -stages $out/stages
+# SYNTH_LIKE names the choices of an earlier run, for a netlist that is to be proved against that run's layout
+# after a small change of the RTL (B1's patch against A0's synthesis).
+set like {}
+if {[info exists ::env(SYNTH_LIKE)]} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort max -stages $out/stages {*}$like
+report_choices > $out/choices.txt
 report_results
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt

@@ -15,10 +15,11 @@ comma := ,
 QUOTED_LIBS := $(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(CELL_LIBS) $(MACRO_LIBS))))
 
 # SYNTHESIS
-# run_synthesis OUT SDC SOURCES
+# run_synthesis OUT SDC SOURCES; SYNTH_ENV holds settings of the script's environment, such as SYNTH_LIKE.
+SYNTH_ENV ?=
 define run_synthesis
 mkdir -p $(1)
-$(SYNTHESIS) tools/synth.tcl $(TOP) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+$(SYNTH_ENV) $(SYNTHESIS) tools/synth.tcl $(TOP) $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 grep -E 'FLOW-040|^cells|^area|worst slack' $(1)/synth.log
 endef
 
