@@ -616,11 +616,10 @@ handoff-abstract-fails:
 
 # WHOLE SIGN-OFF
 # Every stage from a clean checkout to GDS for A0, the B0 ECO on it and the B1 ECO on B0, the sign-off command on
-# the three over both modes and all corners (B0 and B1 side by side after A0), and the project's own checks. Each
-# own check runs under scripts/own_check.sh, which honours the pending list.
+# the three over both modes and all corners, one after the other, and the project's own checks beside them. Two
+# sign-off runs side by side ran out of memory in 48 GB (run 030). Each own check runs under scripts/own_check.sh,
+# which honours the pending list.
 SIGNOFF_JOBS ?= 2
-# B0's and B1's runs go side by side, each with this many jobs; two runs of five fit in 48 GB.
-SIGNOFF_ECO_JOBS ?= $(SIGNOFF_JOBS)
 # SIGNOFF_RECORD=--record writes the runs' main figures into runs/signoff.csv, and SIGNOFF_RELEASE=--release applies
 # the release bars, under which an open item fails. A release run takes both.
 SIGNOFF_RECORD ?=
@@ -630,32 +629,32 @@ signoff:
 	$(MAKE) final gds $(FLOW)/6_final.spef power-sources
 	$(MAKE) b0
 	$(MAKE) b1 $(B1)/1_synth.v b1-layout
+	mkdir -p build/signoff
+	( status=0; \
+		$(OWN) scan_shift $(MAKE) scan-shift || status=1; \
+		$(OWN) scan_shift_refuses $(MAKE) scan-shift-fails || status=1; \
+		$(OWN) reset_unknown $(MAKE) reset-x || status=1; \
+		$(OWN) reset_unknown_refuses $(MAKE) reset-x-fails || status=1; \
+		$(OWN) clock_tree_targets $(MAKE) clock-tree-check || status=1; \
+		$(OWN) clock_tree_refuses $(MAKE) clock-tree-check-fails || status=1; \
+		$(OWN) layout_figures $(MAKE) layout-figures || status=1; \
+		$(OWN) layout_figures_refuse $(MAKE) layout-figures-fails || status=1; \
+		$(OWN) b0_sizing $(MAKE) b0-sizing || status=1; \
+		$(OWN) b0_sizing_refuses $(MAKE) b0-sizing-fails || status=1; \
+		$(OWN) b0_equivalence $(MAKE) b0-equivalence || status=1; \
+		$(OWN) b0_equivalence_refuses $(MAKE) b0-equivalence-fails || status=1; \
+		$(OWN) b0_setup_guard_refuses $(MAKE) b0-setup-guard-fails || status=1; \
+		$(OWN) b1_scan_shift $(MAKE) scan-shift SIM_NETLIST=$(B1)/6_final.v || status=1; \
+		$(OWN) b1_reset_unknown $(MAKE) reset-x SIM_NETLIST=$(B1)/6_final.v RTL_FILES="$(B1_RTL)" || status=1; \
+		$(OWN) b1_clock_tree_targets $(MAKE) clock-tree-check FINAL_DEF=$(B1)/6_final.def FINAL_SPEF=$(B1)/6_final.spef \
+			CLOCK_TREE_WORK=$(B1)/clock_tree || status=1; \
+		$(OWN) b1_transition $(MAKE) b0-transition TRANSITION_OF=$(B1) || status=1; \
+		$(OWN) b1_wires_refuse $(MAKE) b1-wires-fails || status=1; \
+		exit $$status ) > build/signoff/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE); status=$$?; \
-	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
-		> build/signoff/$(TOP)_b0.log 2>&1 & b0=$$!; \
-	signoff run $(B1_CONFIG) --out build/signoff/$(TOP)_b1 -j $(SIGNOFF_ECO_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
-		> build/signoff/$(TOP)_b1.log 2>&1 & b1=$$!; \
-	wait $$b0 || status=1; cat build/signoff/$(TOP)_b0.log; \
-	wait $$b1 || status=1; cat build/signoff/$(TOP)_b1.log; \
-	$(OWN) scan_shift $(MAKE) scan-shift || status=1; \
-	$(OWN) scan_shift_refuses $(MAKE) scan-shift-fails || status=1; \
-	$(OWN) reset_unknown $(MAKE) reset-x || status=1; \
-	$(OWN) reset_unknown_refuses $(MAKE) reset-x-fails || status=1; \
-	$(OWN) clock_tree_targets $(MAKE) clock-tree-check || status=1; \
-	$(OWN) clock_tree_refuses $(MAKE) clock-tree-check-fails || status=1; \
-	$(OWN) layout_figures $(MAKE) layout-figures || status=1; \
-	$(OWN) layout_figures_refuse $(MAKE) layout-figures-fails || status=1; \
-	$(OWN) b0_sizing $(MAKE) b0-sizing || status=1; \
-	$(OWN) b0_sizing_refuses $(MAKE) b0-sizing-fails || status=1; \
-	$(OWN) b0_equivalence $(MAKE) b0-equivalence || status=1; \
-	$(OWN) b0_equivalence_refuses $(MAKE) b0-equivalence-fails || status=1; \
-	$(OWN) b0_setup_guard_refuses $(MAKE) b0-setup-guard-fails || status=1; \
-	$(OWN) b1_scan_shift $(MAKE) scan-shift SIM_NETLIST=$(B1)/6_final.v || status=1; \
-	$(OWN) b1_reset_unknown $(MAKE) reset-x SIM_NETLIST=$(B1)/6_final.v RTL_FILES="$(B1_RTL)" || status=1; \
-	$(OWN) b1_clock_tree_targets $(MAKE) clock-tree-check FINAL_DEF=$(B1)/6_final.def FINAL_SPEF=$(B1)/6_final.spef \
-		CLOCK_TREE_WORK=$(B1)/clock_tree || status=1; \
-	$(OWN) b1_transition $(MAKE) b0-transition TRANSITION_OF=$(B1) || status=1; \
-	$(OWN) b1_wires_refuse $(MAKE) b1-wires-fails || status=1; \
+	signoff run $(SIGNOFF_B0_CONFIG) --out build/signoff/$(TOP)_b0 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
+	signoff run $(B1_CONFIG) --out build/signoff/$(TOP)_b1 -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
+	wait $$own || status=1; cat build/signoff/own_checks.log; \
 	exit $$status
 
 floorplan: $(FLOW)/2_1_floorplan.odb
@@ -921,8 +920,12 @@ $(B1)/design.json: $(B1)/rtl/.patched $(B1)/cases/.written $(call b1_content,des
 
 b1: $(B1)/design.json
 
-# B1's RTL synthesized as A0's is, for sign-off's equivalence of the B1 layout
-$(B1)/1_synth.v: $(B1)/rtl/.patched $(call b1_content,tools/synth.tcl constraints/func.sdc)
+# B1's RTL synthesized as A0's is, for sign-off's equivalence of the B1 layout. It follows A0's synthesis choices,
+# so that the two netlists differ only where the RTL does: built apart, ten registers of the value path came out
+# in another form, and their next states stayed undecided (run 029).
+$(B1)/1_synth.v: private SYNTH_ENV = SYNTH_LIKE=$(B1)/a0_choices.txt
+$(B1)/1_synth.v: $(B1)/rtl/.patched $(FLOW)/1_synth.v $(call b1_content,tools/synth.tcl constraints/func.sdc)
+	cp $(FLOW)/synth/choices.txt $(B1)/a0_choices.txt
 	$(call run_synthesis,$(B1)/synth,constraints/func.sdc,$(B1_RTL))
 	cp $(B1)/synth/synth.v $@
 

@@ -26,3 +26,19 @@ spare cells touched                         n/a         0 of 1,860
 Hold with B0's 10 ps needed no repair, since A0 already reads +4.94 ps with
 it. The repair was for transition alone, and the setup guard had nothing to
 take back. B0 is the start of B1 (run 029).
+
+Sign-off
+--------
+
+A whole sign-off of B0 (``-j 5``, beside B1's) passed 16 checks, frozen,
+equiv, slack, electrical and bench among them, and was then stopped by the
+machine's out-of-memory killer while coverage, mutants and gate-level
+simulation were still running; an earlier try beside A0's and B1's runs was
+stopped the same way. The sign-off command's process holds 10 to 11 GB, and
+two or three runs with their timers and simulator builds passed the 47 GB of
+the machine. ``make signoff`` therefore runs the three revisions one after the
+other (run 030). The figures that the record check compares were written by a
+run of the checks that give them (``--only
+design,bench,size,placement,routing,power,slack,exceptions,frozen,goals
+--record``, all passing): setup +16.9 ps at SS, hold +4.9 ps at FF with
+10 ps, power 82.0 mW (estimate), 0.35% touched.

@@ -65,5 +65,28 @@ The ECO stops with a ``MISS`` line and writes no B1 where setup, hold or
 transition would miss or where the comparison finds a change outside the
 patch.
 
-Not checked in this run: sign-off of B1 (its own run), scan shift and reset
-from unknown on B1's netlist, which ``make signoff`` runs.
+Sign-off
+--------
+
+A whole sign-off of B1 beside B0's was stopped by the out-of-memory killer
+(run 028 says why). Its parts were run on their own:
+
+* The record's checks (``--only
+  design,bench,size,placement,routing,power,slack,exceptions --record``)
+  passed: the bench 16 of 16 on the B1 netlist with B1's cases, setup
+  +16.9 ps at SS, hold +4.9 ps at FF with 10 ps, power 82.0 mW (estimate).
+* ``frozen``, ``lvs``, ``crossings``, ``structure`` and ``grid`` passed in the
+  stopped run, ``rtl`` and ``gatesim`` in a run of their own.
+* ``equiv`` against B1's RTL synthesized on its own failed as undecided::
+
+    error registers: 10 of 26496 registers' next states are undecided: u_front.item_data[26], u_front.item_data[45], ...
+
+  None of them is near the patch. Synthesis, run apart on B1's RTL, had
+  built the value path otherwise than for A0 (82,496 cells against 84,067),
+  and the prover could not match the two forms of these registers' logic.
+  B1's synthesis now follows A0's choices (``-like``, all 149 operators as
+  A0 built them; 82,750 cells), and ``equiv`` is run again on it.
+
+The project's own checks on B1 passed: scan shift through all 16 chains,
+reset from unknown on B1's RTL and netlist, the clock tree figures (the
+same tree as B0's) and transition at every corner in both modes.
