@@ -84,8 +84,9 @@ A whole sign-off of B1 beside B0's was stopped by the out-of-memory killer
   None of them is near the patch. Synthesis, run apart on B1's RTL, had
   built the value path otherwise than for A0 (82,496 cells against 84,067),
   and the prover could not match the two forms of these registers' logic.
-  B1's synthesis now follows A0's choices (``-like``, all 149 operators as
-  A0 built them; 82,750 cells), and ``equiv`` is run again on it.
+  B1's synthesis now follows A0's choices (all 149 operators as A0 built
+  them; 82,750 cells), and on it ``equiv`` passed, 6 of 6 items, in 104 s.
+  The size figure of the record was written again for that netlist.
 
 The project's own checks on B1 passed: scan shift through all 16 chains,
 reset from unknown on B1's RTL and netlist, the clock tree figures (the
