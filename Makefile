@@ -516,7 +516,7 @@ handoff-b1: $(B1)/6_final.gds $(B1)/6_final_logic.v $(B1)/6_final.spef $(B0_SDC)
 		$(B1)/reports/b1_wires.txt $(HANDOFF)/b1/
 	@echo "hand-off views of B1 in $(HANDOFF)/b1"
 
-# A Liberty model cut in half must fail the read-back.
+# A Liberty model cut in half must fail the read-back, and so must parasitics without one net that has a load.
 handoff-fails:
 	@test -f $(HANDOFF)/a0/$(TOP)_SS.lib || { echo "run make handoff-a0 first"; exit 1; }
 	rm -rf $(HANDOFF)/broken && mkdir -p $(HANDOFF)/broken/logs
@@ -527,6 +527,19 @@ handoff-fails:
 	if [ $$status -ne 0 ] && grep -q 'FAIL $(HANDOFF)/broken: abstract view' $(HANDOFF)/broken.log; then \
 		echo "the read-back refused a Liberty model cut in half"; \
 	else echo "the read-back did not refuse the cut Liberty model (exit $$status)"; exit 1; fi
+	rm -rf $(HANDOFF)/unannotated && mkdir -p $(HANDOFF)/unannotated/logs
+	for file in $(HANDOFF)/a0/$(TOP)*; do ln -f $$file $(HANDOFF)/unannotated/; done
+	for corner in SS TT FF; do rm $(HANDOFF)/unannotated/$(TOP)_$$corner.spef; \
+		awk '/^\*D_NET/ { block = $$0 "\n"; inside = 1; next } \
+			inside { block = block $$0 "\n"; if (/^\*I .* I( |$$)/) load = 1; if (/^\*I .* O( |$$)/) driver = 1; \
+				if (/^\*END/) { inside = 0; if (!done && load && driver) done = 1; else printf "%s", block; load = driver = 0 } next } \
+			{ print }' $(HANDOFF)/a0/$(TOP)_$$corner.spef > $(HANDOFF)/unannotated/$(TOP)_$$corner.spef; done
+	@! cmp -s $(HANDOFF)/a0/$(TOP)_SS.spef $(HANDOFF)/unannotated/$(TOP)_SS.spef
+	@READBACK_VIEWS=$(HANDOFF)/unannotated READBACK_PART=logic openroad -no_init -threads 1 -exit scripts/handoff_readback.tcl \
+		> $(HANDOFF)/unannotated/logs/readback_logic.log 2>&1; status=$$?; tail -2 $(HANDOFF)/unannotated/logs/readback_logic.log; \
+	if [ $$status -ne 0 ] && grep -q '1 drivers with loads have no parasitics' $(HANDOFF)/unannotated/logs/readback_logic.log; then \
+		echo "the read-back refused parasitics without one loaded net"; \
+	else echo "the read-back did not refuse the parasitics without one loaded net (exit $$status)"; exit 1; fi
 
 # Sequential views without conditional clock arcs, a shift model cut in half, a shift model whose scan_out[3] has
 # lost its clock-to-output arcs, and shift mode timed against the kit's own clock gate views must each be refused.

@@ -104,10 +104,37 @@ switch $part {
     foreach corner $corners {
       read_spef -corner $corner [need $views/${design}_$corner.spef]
     }
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { error "unparsed annotation report" }
-    # The adders' unused outputs drive nets without wires, which the extraction leaves out.
-    if {$unannotated > 0.01 * $instances} { error "$unannotated drivers without parasitics" }
+    # The adders' unused outputs, the spare gates' outputs and the idle revision tie cells drive nets without
+    # loads or wires, which the extraction leaves out. Every driver with a load must have parasitics.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set lines [split $annotation \n]
+    if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> unannotated]} { error "unparsed annotation report" }
+    set loaded 0
+    set listed 0
+    foreach line [lrange $lines 1 end] {
+      set name [string trim $line]
+      if {$name eq ""} continue
+      # The report's second part, partly annotated drivers, must be empty.
+      if {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} {
+        if {$partial} { error "$partial drivers are partly without parasitics" }
+        break
+      }
+      incr listed
+      # The physical netlist's supply ports have no parasitics.
+      if {$name in {VDD VSS}} continue
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} { set pin [get_ports -quiet $name] }
+      if {![llength $pin]} { error "unparsed annotation report line: $name" }
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] + [llength [get_ports -quiet -of_objects $net]]} {
+        incr loaded
+        if {$loaded <= 5} { puts "no parasitics on the loaded net of $name" }
+      }
+    }
+    if {$listed != $unannotated} { error "the annotation report names $listed of $unannotated drivers" }
+    if {$loaded} { error "$loaded drivers with loads have no parasitics" }
+    puts "parasitics: $unannotated drivers without them, none with a load"
     puts "$mode constraints and SPEF read: $unannotated unannotated drivers"
     set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} { error "no timed path in $mode mode" }
