@@ -324,7 +324,9 @@ or its clock-to-output arc on the chain's clock.
 Open items
 ----------
 
-- None of the sign-off: A0 and B0 give ``SIGNOFF PASS`` under the release
-  bars in the release run (run 023), and the block's pending list is empty.
-  Setup at SS has 7.3 ps to spare in A0 and in B0.
+- A0 gives ``SIGNOFF PASS`` under the release bars in release 1.2's release
+  run (run 030), and the block's pending list is empty. Setup at SS has
+  16.4 ps to spare in A0 and 16.9 ps in B0 and B1 (runs 027 to 029).
+- B1's limit: a framing name with whitespace before its colon is unknown in
+  every revision (Revisions, above); the parent must reject such requests.
 - The SRAM views are typical only (above).

@@ -293,3 +293,14 @@ views are estimates.
      - none
      - 0 router violations
      - n/a
+   * - `030 <030_release_1_2.rst>`_
+     - b7487ef
+     - release 1.2: make signoff with the release bars from a clean
+       checkout; A0 SIGNOFF PASS (29 checks, lock and record among them),
+       every own check passing; make handoff of A0, B0 and B1
+     - +16.4 (sign-off)
+     - 0
+     - +9.9 (sign-off, FF)
+     - none
+     - 0 (deck: stock classes only)
+     - 18,078 um2 of cells, 11,517 macros; 82.0 mW
