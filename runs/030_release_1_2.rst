@@ -64,5 +64,5 @@ endpoints; 6,682 with the kit's own clock gate views), and functional slack
 under the plain hand-off constraints within the allowed margin of that under
 the project's (A0 -0.11 ps, B0 -0.77 ps, B1 -0.70 ps at FF setup). The
 refusal targets ``handoff-fails`` (both cases), ``handoff-sdc-fails`` and
-``handoff-abstract-fails`` refused their bad inputs again, and so did the
-first three cases of ``handoff-shift-fails``.
+``handoff-abstract-fails`` refused their bad inputs again, and so did
+``handoff-shift-fails`` in all four of its cases.
