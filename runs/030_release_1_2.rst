@@ -24,8 +24,18 @@ Its lock and record checks passed, so the figures of run 027 stand:
 setup +16.4 ps at SS, hold +9.9 ps at FF, 82.0 mW, DRC 0. The mutant check
 listed the same two survivors as run 027 (20 and 23).
 
-B0's and B1's sign-off under the release bars had not ended when this record
-was first written; their results are added below when they end.
+B0 (``gallery_hdp_b0``)::
+
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS gallery_hdp_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check held B0 to A0's ports, logic, clock tree, pins and outline,
+and the worst data slew is 76.2 ps against 90 ps (the select pin of an output
+clock gate at SS); IR drop 1.10% VDD and 1.56% VSS, as A0's.
+
+B1's sign-off under the release bars had not ended when this record was
+written; its result is added below when it ends.
 
 Own checks
 ----------

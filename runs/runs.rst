@@ -296,8 +296,9 @@ views are estimates.
    * - `030 <030_release_1_2.rst>`_
      - b7487ef
      - release 1.2: make signoff with the release bars from a clean
-       checkout; A0 SIGNOFF PASS (29 checks, lock and record among them),
-       every own check passing; make handoff of A0, B0 and B1
+       checkout; SIGNOFF PASS on A0 (29 checks, lock and record among
+       them) and B0 (30), every own check passing; make handoff of A0, B0
+       and B1
      - +16.4 (sign-off)
      - 0
      - +9.9 (sign-off, FF)
