@@ -34,8 +34,22 @@ The frozen check held B0 to A0's ports, logic, clock tree, pins and outline,
 and the worst data slew is 76.2 ps against 90 ps (the select pin of an output
 clock gate at SS); IR drop 1.10% VDD and 1.56% VSS, as A0's.
 
-B1's sign-off under the release bars had not ended when this record was
-written; its result is added below when it ends.
+B1 (``gallery_hdp_b1``)::
+
+  FAIL  record       16 of 17 items passed, 0 s
+          fail listed: 1 figures are not in runs/signoff.csv (--record writes them): timed_endpoints
+  SIGNOFF FAIL gallery_hdp_b1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check of B1 but the record passed under the release bars: frozen on
+B0's final layout (ports, clock tree, pins, outline, base layers, V7 to M9),
+equivalence with B1's RTL as synthesized with A0's choices, the bench on B1's
+netlist with B1's cases, coverage, mutants, slack, electrical (worst data
+slew 76.2 ps against 90), IR, DRC and LVS. The record failed because B1's
+recording runs (runs 029) renewed only the figures of the checks they ran,
+and the check that gives ``timed_endpoints`` was not among them. B1 is
+therefore not signed off by this run. The missing figure is written by a
+recording run of that check after the release run; a release run with it
+was not made in this session.
 
 Own checks
 ----------

@@ -297,8 +297,9 @@ views are estimates.
      - b7487ef
      - release 1.2: make signoff with the release bars from a clean
        checkout; SIGNOFF PASS on A0 (29 checks, lock and record among
-       them) and B0 (30), every own check passing; make handoff of A0, B0
-       and B1
+       them) and B0 (30); B1 29 passed, record failed (a figure missing
+       from the record file); every own check passing; make handoff of
+       A0, B0 and B1
      - +16.4 (sign-off)
      - 0
      - +9.9 (sign-off, FF)
