@@ -46,4 +46,5 @@ gallery_hdp_b1,period_ns,0.909
 gallery_hdp_b1,power_mw,82.0361
 gallery_hdp_b1,setup_slack_ns,0.016894
 gallery_hdp_b1,synth_cells,82750
+gallery_hdp_b1,timed_endpoints,106932
 gallery_hdp_b1,wire_length_um,896037
