@@ -126,8 +126,10 @@ foreach corner $corners {
     }
   }
   if {$over > 20} { puts $result "MISS $mode $corner: [expr {$over - 20}] more pins" }
-  puts $result [format "transition %s %s: %d data pins over %.0f ps, worst %.1f ps (%d clock pins left to the clock-tree check)" \
-    $mode $corner $over $limit_ps $worst $clock_pins]
+  # The report lists violators only, so a worst slew is known only where a pin is over the limit.
+  set worst_text [expr {$over ? [format ", worst %.1f ps" $worst] : ""}]
+  puts $result [format "transition %s %s: %d data pins over %.0f ps%s (%d clock pins left to the clock-tree check)" \
+    $mode $corner $over $limit_ps $worst_text $clock_pins]
   incr misses $over
   incr listed [expr {$over + $clock_pins}]
 }
