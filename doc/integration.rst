@@ -324,10 +324,8 @@ or its clock-to-output arc on the chain's clock.
 Open items
 ----------
 
-- A0 and B0 give ``SIGNOFF PASS`` under the release bars in release 1.2's
-  release run (run 030). B1 passed every check there but the record, whose
-  file lacked one of its figures, so B1's release sign-off is open. The
-  block's pending list is empty. Setup at SS has
+- A0, B0 and B1 give ``SIGNOFF PASS`` under the release bars in release
+  1.2's release run (run 031). The block's pending list is empty. Setup at SS has
   16.4 ps to spare in A0 and 16.9 ps in B0 and B1 (runs 027 to 029).
 - B1's limit: a framing name with whitespace before its colon is unknown in
   every revision (Revisions, above); the parent must reject such requests.

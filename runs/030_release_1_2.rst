@@ -48,8 +48,8 @@ slew 76.2 ps against 90), IR, DRC and LVS. The record failed because B1's
 recording runs (runs 029) renewed only the figures of the checks they ran,
 and the check that gives ``timed_endpoints`` was not among them. B1 is
 therefore not signed off by this run. The missing figure is written by a
-recording run of that check after the release run; a release run with it
-was not made in this session.
+recording run of that check after the release run, and run 031 is the
+release run with it.
 
 Own checks
 ----------

@@ -306,3 +306,15 @@ views are estimates.
      - none
      - 0 (deck: stock classes only)
      - 18,078 um2 of cells, 11,517 macros; 82.0 mW
+   * - `031 <031_release_1_2_b1.rst>`_
+     - 898d846
+     - release 1.2, second release run: B1's missing record figure
+       written by a recording run of the constrained check, then make
+       signoff with the release bars from a clean checkout; SIGNOFF PASS
+       on A0 (29 checks), B0 (30) and B1 (30); every own check passing
+     - +16.4 (sign-off); B0 and B1 +16.9
+     - 0
+     - +9.9 (sign-off, FF); B0 and B1 +4.9 (10 ps)
+     - none
+     - 0 (deck: stock classes only)
+     - 18,078 um2 of cells, 11,517 macros; 82.0 mW
