@@ -79,7 +79,9 @@ code    status      meaning
 
 A TAG_HIT name whose tag and length do not match is a MISS. Counters:
 ``RECORDS`` counts every record, ``HITS``, ``MISSES``, ``TAG_HITS`` and
-``LONG_NAMES`` their statuses.
+``LONG_NAMES`` their statuses. They count a record when it is built in P10,
+before it enters the record FIFO, so they can run ahead of ``m_rec`` while
+back-pressure holds records.
 
 Packing
 ~~~~~~~
@@ -100,11 +102,13 @@ the item kind (bits 1:0) and the line number (bits 8:2). Bits 11:9 are zero.
 =====  ==================  ====================================================
 kind   item                transfers
 =====  ==================  ====================================================
-0      Host value bytes    One transfer for each pass that holds bytes or the
-                           end of a Host value. The bytes stay in their beat
-                           lanes, lowercased, with ``m_val_tkeep`` marking
-                           them. ``m_val_tlast`` is set on the pass that holds
-                           the line's LF (its ``tkeep`` may be 0).
+0      Host value bytes    One transfer for each pass that holds value bytes
+                           or the end of a Host value, so a pass that holds
+                           only leading OWS or CR of the value gives none.
+                           The bytes stay in their beat lanes, lowercased,
+                           with ``m_val_tkeep`` marking them.
+                           ``m_val_tlast`` is set on the pass that holds the
+                           line's LF (its ``tkeep`` may be 0).
 1      Content-Length      One transfer at the line's LF. ``tdata[47:0]`` is
                            the count, bit 48 overflow, bit 49 duplicate,
                            bit 50 invalid. ``tkeep`` 0x007F, ``tlast`` 1.
@@ -159,20 +163,26 @@ address     name              type  contents
 0x0004      CONFIG            RO    bits 1:0 ``SLOTS``, bits 7:4 revision
                                     (0x00000001 in A0 and B0, 0x00000011
                                     in B1)
-0x0008      STATUS            RO    bit 0 core out of reset and initialized
+0x0008      STATUS            RO    bit 0 core out of reset and initialized,
+                                    through a two-flop synchronizer on
+                                    ``reg_clk``, so it follows the core a few
+                                    register cycles late (it still reads 1
+                                    just after a core reset starts)
 0x0010-2C   NAME0 to NAME7    RW    name bytes, byte *i* in NAME(i/4) bits
                                     ``8*(i mod 4)+7 : 8*(i mod 4)``
 0x0030      LOAD_HASH         RW    CRC-32C of the name
 0x0034      LOAD_INFO         RW    4:0 length minus 1, 12:5 name-store row,
                                     22:13 handler ID
-0x0038      LOAD_CMD          WO    1 insert, 2 remove
+0x0038      LOAD_CMD          WO    bits 1:0 select the command: 1 insert,
+                                    2 remove. 0 and 3 do nothing and leave
+                                    ``LOAD_RESULT`` as it was
 0x003C      LOAD_RESULT       RO    1:0 result of the last command
 0x0040      DESC_CL           RW    bit 0 Content-Length items enabled
 0x0044      DESC_TE           RW    bit 0 Transfer-Encoding items enabled
 0x0048      DESC_HOST         RW    bit 0 Host items enabled
 0x0050      FLOW_CLEAR        WO    6:0 flow to clear
 0x0100      BEATS             RO    beats accepted
-0x0104      RECORDS           RO    records sent
+0x0104      RECORDS           RO    records built
 0x0108      HITS              RO
 0x010C      MISSES            RO
 0x0110      TAG_HITS          RO
@@ -188,8 +198,13 @@ address     name              type  contents
 ==========  ================  ====  ============================================
 
 Counters are 32 bits, wrap, and clear at the core reset. Writes to read-only
-registers are ignored. An unmapped address reads 0 and sets ``reg_err``.
+registers are ignored. Bits that the table does not name read 0 and are
+ignored when written (``LOAD_INFO`` bits 31:23, ``FLOW_CLEAR`` bits 31:7, the
+``DESC_*`` bits 31:1, ``LOAD_CMD`` bits 31:2). ``LOAD_CMD`` and ``FLOW_CLEAR``
+read 0 without ``reg_err``. An unmapped address reads 0 and sets ``reg_err``.
 Writing a descriptor register writes row 255 of its bank through the loader.
+The write is acknowledged once row 255 is written, so every line whose colon
+is accepted after the acknowledge uses the new value.
 
 Where requests meet
 -------------------

@@ -99,7 +99,8 @@ Header lines
 A header line is split at its first colon. The bytes before it, lowercased,
 are the name, from the byte after the previous LF. Names are not checked for
 token characters. The bytes after the
-colon up to the LF, with leading OWS and every CR removed, are the value.
+colon up to the LF are the value, with every CR removed first and then the
+leading OWS, so ``Host:\r abc`` has the value ``abc``.
 
 * A line with no colon is malformed. It gets a line number, gives no record,
   and is counted (``MALFORMED_LINES``).
@@ -245,7 +246,9 @@ A segment is a run of beats of one ``s_axis_tid`` ending with a beat that has
 when that beat had no ``tlast``, is a protocol error (counted in
 ``PROTOCOL_ERRORS``). The open segment then ends without saving its state, and
 that flow's next segment continues from the state saved at its last proper end.
-The erroneous beat starts a new segment as usual.
+The erroneous beat starts a new segment as usual. A beat that changes the flow
+ID without ``tlast`` and also has a ``tkeep`` other than 2^n - 1 counts twice
+in ``PROTOCOL_ERRORS``.
 
 Pipeline
 --------
@@ -368,6 +371,7 @@ The stall counters and the model follow this cycle model. In each cycle:
    adds to no counter.
 
 The input takes a new beat into S0 whenever S0 is empty or its beat moves on.
+An empty S0 takes a beat in a conflict cycle too.
 ``s_axis_tready`` comes from a register, so the block accepts through a skid
 buffer of two beats ahead of S0, which changes no count when ``s_axis_tvalid``
 is held high.
@@ -472,6 +476,9 @@ Insert reads the set. It is refused, with nothing written, when
 * the set is reserved (bank 0, 1 or 2, row 255): result 3,
 * both ways are valid: result 1 (set full),
 * a valid way has the same tag and length: result 2 (duplicate).
+
+The first of these that applies gives the result, so an insert into a full set
+that already holds the same tag and length gives 1.
 
 Otherwise it writes the name-store row (both macros for a long name) and then
 the way (way 0 if free, else way 1): result 0. Remove clears the valid bit of
