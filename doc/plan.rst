@@ -122,7 +122,9 @@ framing.
 Content-Length
    The value must be one or more decimal digits, optionally followed by OWS.
    Anything else sets *invalid*. More than 15 digits (leading zeros counted) or
-   a value of 2^48 or more sets *overflow*. A second Content-Length line in
+   a value of 2^48 or more sets *overflow*. Only the leading run of digits
+   counts toward overflow, so ``x1234567890123456`` is invalid and does not
+   overflow, and ``1234567890123456x`` sets both. A second Content-Length line in
    one header block sets *duplicate* on that line and later ones. The value is
    the 48-bit count, or 0 when the line is invalid or overflows.
 Transfer-Encoding
