@@ -81,6 +81,7 @@ module hdp_regs #(
     logic        local_access;
     logic [31:0] local_rdata;
     logic        local_err;
+    logic        bridge_start;
 
     // The handshake synchronizers have no reset, so each side sees the other's true level
     // as soon as its own reset ends
@@ -108,6 +109,7 @@ module hdp_regs #(
     );
 
     assign local_access = reg_addr < 16'h0010;
+    assign bridge_start = (port_state == PORT_IDLE) & reg_req & ~local_access & ~ack_synced;
 
     always_comb begin
         local_rdata = 32'd0;
@@ -135,7 +137,7 @@ module hdp_regs #(
                         reg_err    <= local_err;
                         reg_rdata  <= reg_we ? 32'd0 : local_rdata;
                         port_state <= PORT_DONE;
-                    end else if (reg_req && !ack_synced) begin
+                    end else if (bridge_start) begin
                         bridge_req <= 1'b1;
                         port_state <= PORT_BRIDGE;
                     end
@@ -159,13 +161,10 @@ module hdp_regs #(
         end
     end
 
-    // Held from the request until the acknowledge returns, so the core samples them stable
+    // The command is loaded as the request rises and has no reset. A register reset drops the request while the
+    // core may still sample it for a few cycles, so the command stays as it was until the next request.
     always_ff @(posedge reg_clk) begin
-        if (reg_rst) begin
-            bridge_we    <= 1'b0;
-            bridge_addr  <= 16'd0;
-            bridge_wdata <= 32'd0;
-        end else if (port_state == PORT_IDLE) begin
+        if (!reg_rst && bridge_start) begin
             bridge_we    <= reg_we;
             bridge_addr  <= reg_addr;
             bridge_wdata <= reg_wdata;
@@ -179,6 +178,7 @@ module hdp_regs #(
         CORE_CAUGHT,
         CORE_IDLE,
         CORE_LOADER,
+        CORE_DROPPED,
         CORE_ACK
     } core_state_t;
 
@@ -302,6 +302,7 @@ module hdp_regs #(
     // BRIDGE, CORE SIDE
     // A request already raised when the core leaves reset was caught by the reset:
     // it is never carried out and completes with an error once the core is initialized.
+    // A request whose level falls before its answer was cut by a register reset and is never acknowledged.
     logic [31:0] response_data;
     logic        response_err;
 
@@ -309,27 +310,23 @@ module hdp_regs #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            core_state    <= CORE_START;
-            bridge_ack    <= 1'b0;
-            response_data <= 32'd0;
-            response_err  <= 1'b0;
+            core_state <= CORE_START;
+            bridge_ack <= 1'b0;
         end else begin
             case (core_state)
                 CORE_START: begin
                     core_state <= req_synced ? CORE_CAUGHT : CORE_IDLE;
                 end
                 CORE_CAUGHT: begin
-                    if (ready) begin
-                        bridge_ack    <= 1'b1;
-                        response_data <= 32'd0;
-                        response_err  <= 1'b1;
-                        core_state    <= CORE_ACK;
+                    if (!req_synced) begin
+                        core_state <= CORE_IDLE;
+                    end else if (ready) begin
+                        bridge_ack <= 1'b1;
+                        core_state <= CORE_ACK;
                     end
                 end
                 CORE_IDLE: begin
                     if (access) begin
-                        response_data <= bridge_we ? 32'd0 : read_value;
-                        response_err  <= ~mapped;
                         if (loader_start) begin
                             core_state <= CORE_LOADER;
                         end else begin
@@ -339,9 +336,18 @@ module hdp_regs #(
                     end
                 end
                 CORE_LOADER: begin
-                    if (loader_done) begin
+                    if (loader_done && req_synced) begin
                         bridge_ack <= 1'b1;
                         core_state <= CORE_ACK;
+                    end else if (loader_done) begin
+                        core_state <= CORE_IDLE;
+                    end else if (!req_synced) begin
+                        core_state <= CORE_DROPPED;
+                    end
+                end
+                CORE_DROPPED: begin
+                    if (loader_done) begin
+                        core_state <= CORE_IDLE;
                     end
                 end
                 default: begin
@@ -351,6 +357,18 @@ module hdp_regs #(
                     end
                 end
             endcase
+        end
+    end
+
+    // The response has no reset: an acknowledge already in the register domain's synchronizer when a core reset
+    // starts is still taken there, with the answer it was raised for.
+    always_ff @(posedge clk) begin
+        if ((core_state == CORE_CAUGHT) && req_synced && ready) begin
+            response_data <= 32'd0;
+            response_err  <= 1'b1;
+        end else if (access) begin
+            response_data <= bridge_we ? 32'd0 : read_value;
+            response_err  <= ~mapped;
         end
     end
 
