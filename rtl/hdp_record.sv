@@ -176,7 +176,8 @@ module hdp_record #(
     end
 
     // FIFO STORAGE
-    // Entries are written at the end of P10 and may enter the output register at the end of P11.
+    // Entries are written at the end of P10 and may enter the output register at the end of P11, or already at the
+    // end of P10 where a pass can make two transfers (OUTPUT LOAD below).
     // They count as held from the end of P11, the point at which the room check stops counting their pass.
     logic [BANK_BITS-1:0] write_bank;
     logic [ROW_BITS-1:0]  write_row;
@@ -247,7 +248,6 @@ module hdp_record #(
     assign available_more = available + 6'(write_count);
     assign held_more      = held + 6'(written);
     assign pop        = m_rec_tvalid & m_rec_tready;
-    assign load = (available != 6'd0) & (~m_rec_tvalid | m_rec_tready);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -298,6 +298,19 @@ module hdp_record #(
         end
     end
 
+    // OUTPUT LOAD
+    logic [64:0] out_word;
+
+    if (TRANSFERS > 1) begin : gen_bypass
+        // A pass's first transfer goes straight into the output register when no entry waits ahead of it, so that
+        // its second is valid by cycle 12. Its FIFO row is written all the same and skipped on read.
+        assign load     = ((available != 6'd0) | transfer_valid[0]) & (~m_rec_tvalid | m_rec_tready);
+        assign out_word = (available != 6'd0) ? head : transfer_word[0];
+    end else begin : gen_queued
+        assign load     = (available != 6'd0) & (~m_rec_tvalid | m_rec_tready);
+        assign out_word = head;
+    end
+
     hdp_clock_gate u_out_gate (
         .clk         (clk),
         .enable      (load),
@@ -306,8 +319,8 @@ module hdp_record #(
     );
 
     always_ff @(posedge out_clk) begin
-        m_rec_tdata <= head[63:0];
-        m_rec_tkeep <= head[64] ? 8'hFF : 8'h0F;
+        m_rec_tdata <= out_word[63:0];
+        m_rec_tkeep <= out_word[64] ? 8'hFF : 8'h0F;
     end
 
     // ROOM
