@@ -11,14 +11,11 @@ module hdp_flow_state
     input  logic                        s0_enter,          // a beat enters S0 at this edge
     input  logic                        s0_valid,
     input  logic [6:0]                  s0_flow,
-    input  logic                        consume,           // S0 beat starts its segment in S1 at this edge
-    input  logic                        consume_error,     // and cuts the open segment without tlast
     output logic [STATE_BITS-1:0]       saved_state,
     output logic                        saved_pending,     // phase and count wait for the decision of saved_tag
     output logic [2:0]                  saved_tag,
     output logic                        saved_forward,     // taken from P3 or P4, later fields still to come
     output logic                        saved_from_p2,     // the lane parse takes the parse state of its P2 pass
-    output logic                        clear_mark,
 
     // WRITE AT P5
     input  logic                        write_enable,
@@ -28,6 +25,11 @@ module hdp_flow_state
     // FLOW CLEAR
     input  logic                        clear_valid,
     input  logic [6:0]                  clear_flow,
+    input  logic                        accept,            // a beat is accepted on the stream input at this edge
+    input  logic [6:0]                  accept_flow,
+    input  logic                        accept_start,      // and starts a segment
+    input  logic                        accept_cut,        // and cuts the open segment without tlast
+    output logic                        accept_mark,       // that segment starts from the reset state
 
     // PASSES OF SEGMENT-ENDING BEATS IN P2 TO P6
     input  logic                        p2_end,
@@ -229,52 +231,57 @@ module hdp_flow_state
     // CLEAR MARKS
     logic [127:0] marks;
 
-    // A mark is removed one cycle after its segment started; until then it reads as removed. A clear of the same
-    // flow in between stays. A protocol error that cuts the segment which used a mark sets the mark again, since
-    // the flow then goes back to the state saved before the clear. Both work from registered copies of the start,
-    // to keep the 128 marks off the late S0 move.
-    logic       consumed;
-    logic [6:0] consumed_flow;
+    // A segment takes its flow's mark as its first beat is accepted. The mark is removed one cycle later and reads
+    // as removed until then. A clear of the same flow at the accepting edge stays. A protocol error that cuts the
+    // segment which took a mark sets the mark again, since the flow then goes back to the state saved before the
+    // clear. Both work from registered copies of the start, so that the stream input reaches the marks' read
+    // multiplexer but none of their 128 enables.
+    logic       taken;
+    logic [6:0] taken_flow;
     logic       started;           // a segment started at the last edge
     logic       started_mark;      // from a mark
-    logic       started_error;     // and cut the open segment
-    logic       cleared_open;      // the open segment started from a mark
+    logic       started_cut;       // and cut the open segment
+    logic       open_marked;       // the open segment started from a mark
     logic       restore;
     logic [6:0] restore_flow;
+    logic       start;
+
+    assign start = accept && accept_start;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            consumed <= 1'b0;
-            consumed_flow <= '0;
+            taken <= 1'b0;
+            taken_flow <= '0;
             started <= 1'b0;
-            cleared_open <= 1'b0;
+            open_marked <= 1'b0;
         end else begin
-            consumed <= consume && !(clear_valid && clear_flow == s0_flow);
-            consumed_flow <= s0_flow;
-            started <= consume;
-            if (started) cleared_open <= started_mark;
+            taken <= start && !(clear_valid && clear_flow == accept_flow);
+            taken_flow <= accept_flow;
+            started <= start;
+            if (started) open_marked <= started_mark;
         end
     end
 
     always_ff @(posedge clk) begin
-        started_mark <= clear_mark;
-        started_error <= consume_error;
-        if (started) restore_flow <= consumed_flow;
+        started_mark <= accept_mark;
+        started_cut <= accept_cut;
+        if (started) restore_flow <= taken_flow;
     end
 
-    assign restore = started && started_error && cleared_open;
+    assign restore = started && started_cut && open_marked;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             marks <= '0;
         end else begin
-            if (consumed) marks[consumed_flow] <= 1'b0;
+            if (taken) marks[taken_flow] <= 1'b0;
             if (restore) marks[restore_flow] <= 1'b1;
             if (clear_valid) marks[clear_flow] <= 1'b1;
         end
     end
 
-    assign clear_mark = (marks[s0_flow] || (restore && restore_flow == s0_flow))
-                     && !(consumed && consumed_flow == s0_flow);
+    assign accept_mark = accept_start
+                      && (marks[accept_flow] || (restore && restore_flow == accept_flow))
+                      && !(taken && taken_flow == accept_flow);
 
 endmodule

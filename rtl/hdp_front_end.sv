@@ -63,6 +63,7 @@ module hdp_front_end #(
     logic [1:0][15:0]  skid_keep;
     logic [1:0][6:0]   skid_flow;
     logic [1:0]        skid_last;
+    logic [1:0]        skid_mark;
     logic              skid_read;
     logic              skid_write;
     logic [1:0]        skid_count;
@@ -72,12 +73,39 @@ module hdp_front_end #(
     logic              take_input;
     logic              skid_push;
     logic [1:0]        skid_count_next;
+    logic              input_started;     // a beat was accepted since reset
+    logic [6:0]        input_flow;        // flow and tlast of the last beat accepted
+    logic              input_last;
+    logic              input_start;
+    logic              input_cut;
+    logic              input_mark;
 
     assign accept = s_axis_tvalid && s_axis_tready;
     assign take_skid = s0_load && skid_count != 2'd0;
     assign take_input = s0_load && skid_count == 2'd0 && accept;
     assign skid_push = accept && !take_input;
     assign skid_count_next = skid_count + 2'(skid_push) - 2'(take_skid);
+
+    // SEGMENT START AT THE INPUT
+    // A segment takes its flow's clear mark as its first beat is accepted, and carries it through the skid
+    // buffer and S0, so that a segment queued ahead of the clear never takes it.
+    assign input_start = !input_started || input_last || s_axis_tid != input_flow;
+    assign input_cut = input_started && !input_last && s_axis_tid != input_flow;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            input_started <= 1'b0;
+        end else if (accept) begin
+            input_started <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            input_flow <= s_axis_tid;
+            input_last <= s_axis_tlast;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -101,6 +129,7 @@ module hdp_front_end #(
             skid_keep[skid_write] <= s_axis_tkeep;
             skid_flow[skid_write] <= s_axis_tid;
             skid_last[skid_write] <= s_axis_tlast;
+            skid_mark[skid_write] <= input_mark;
         end
     end
 
@@ -110,6 +139,7 @@ module hdp_front_end #(
     logic [15:0]  s0_keep;
     logic [6:0]   s0_flow;
     logic         s0_last;
+    logic         s0_mark;           // the segment starts from the reset state
     logic         s0_segment;
     logic         s0_reads;
     logic         s0_error;
@@ -120,6 +150,7 @@ module hdp_front_end #(
     logic [15:0]  next_keep;
     logic [6:0]   next_flow;
     logic         next_last;
+    logic         next_mark;
     logic         next_reads;
     logic         next_error;
 
@@ -129,6 +160,7 @@ module hdp_front_end #(
         next_keep = (skid_count != 2'd0) ? skid_keep[skid_read] : s_axis_tkeep;
         next_flow = (skid_count != 2'd0) ? skid_flow[skid_read] : s_axis_tid;
         next_last = (skid_count != 2'd0) ? skid_last[skid_read] : s_axis_tlast;
+        next_mark = (skid_count != 2'd0) ? skid_mark[skid_read] : input_mark;
         // S0 keeps the flow and tlast of the last beat taken, also after it moved on
         next_reads = !previous_valid || next_flow != s0_flow;
         next_error = previous_valid && !s0_last && next_flow != s0_flow;
@@ -147,6 +179,7 @@ module hdp_front_end #(
         s0_keep <= next_keep;
         s0_flow <= next_flow;
         s0_last <= next_last;
+        s0_mark <= next_mark;
         s0_reads <= next_reads;
         s0_segment <= next_reads || !previous_valid || s0_last;
         s0_error <= next_error;
@@ -180,7 +213,6 @@ module hdp_front_end #(
     logic       room_ok;
     logic       s0_move;
     logic [2:0] passes_ahead;
-    logic       clear_mark;
     logic [hdp_front_pkg::STATE_BITS-1:0] saved_state;
     logic       saved_pending;
     logic [2:0] saved_tag;
@@ -283,12 +315,12 @@ module hdp_front_end #(
         .load_flow           (s0_flow),
         .load_last           (s0_last),
         .load_segment        (s0_segment),
-        .load_restore        (s0_segment && (s0_reads || clear_mark)),
-        .load_state          (clear_mark ? '0 : saved_state),
-        .load_pending        (!clear_mark && saved_pending),
+        .load_restore        (s0_segment && (s0_reads || s0_mark)),
+        .load_state          (s0_mark ? '0 : saved_state),
+        .load_pending        (!s0_mark && saved_pending),
         .load_tag            (saved_tag),
-        .load_forward        (!clear_mark && saved_forward),
-        .load_from_p2        (!clear_mark && saved_from_p2),
+        .load_forward        (!s0_mark && saved_forward),
+        .load_from_p2        (!s0_mark && saved_from_p2),
         .refresh             (refresh),
         .refresh_state       (refresh_state),
         .p2_hash_refresh     (p2_hash_refresh),
@@ -569,19 +601,21 @@ module hdp_front_end #(
         .s0_enter       (next_valid),
         .s0_valid       (s0_valid),
         .s0_flow        (s0_flow),
-        .consume        (s0_move && s0_segment),
-        .consume_error  (s0_error),
         .saved_state    (saved_state),
         .saved_pending  (saved_pending),
         .saved_tag      (saved_tag),
         .saved_forward  (saved_forward),
         .saved_from_p2  (saved_from_p2),
-        .clear_mark     (clear_mark),
         .write_enable   (save),
         .write_flow     (pass_flow),
         .write_state    (save_state),
         .clear_valid    (clear_valid),
         .clear_flow     (clear_flow),
+        .accept         (accept),
+        .accept_flow    (s_axis_tid),
+        .accept_start   (input_start),
+        .accept_cut     (input_cut),
+        .accept_mark    (input_mark),
         .p2_end         (p2_valid && p2_beat_last),
         .p2_flow        (p2_flow),
         .p3_end         (p3_valid && p3_beat_last),
