@@ -750,6 +750,29 @@ def run_framing(slots):
             stream += head + b"X-Pad: " + b"p" * (pad - 9) + b"\r\n" + line + b"\r\n0\r\n\r\n"
             assert (len(stream) - 8) % 16 == lane
         add(stream + following)
+    # responses without a body, each followed by a 200 response on its flow
+    ok = b"HTTP/1.1 200 OK\r\nContent-Length: 0\r\nServer: s\r\n\r\n"
+    not_modified = b"HTTP/1.1 304 Not Modified\r\nEtag: a\r\n\r\n"
+    for start in (b"100 Continue", b"103 Early Hints", b"204 No Content"):
+        add(b"HTTP/1.1 " + start + b"\r\nEtag: a\r\n\r\n" + ok)
+    add(not_modified + ok)
+    add(b"HTTP/1.1 304 Not Modified\r\nContent-Length: 40\r\n\r\n" + ok)
+    add(b"HTTP/1.1 101 Switching Protocols\r\nUpgrade: x\r\n\r\n" + ok)
+    # status code at every lane, so that it also crosses a beat end
+    for lane in range(16):
+        head = b"GET /q HTTP/1.1\r\nX-Pad: "
+        pad = (lane - len(head) - 4 - 9) % 16
+        stream = head + b"p" * pad + b"\r\n\r\n"
+        assert (len(stream) + 9) % 16 == lane
+        add(stream + not_modified + ok)
+    # status line cut by a segment end in every place, with another flow between
+    between = flow
+    flow += 1
+    for place in range(1, 14):
+        split = flow
+        add(not_modified[:place])
+        case.segment(between, request("/between", [("Host", "b")]))
+        case.segment(split, not_modified[place:] + ok)
     return case
 
 

@@ -105,6 +105,27 @@ def hex_value(byte):
     return byte - 0x30 if byte <= 0x39 else byte - 0x61 + 10
 
 
+# STATUS LINE
+
+STATUS_PATTERN = b"HTTP/d.d ddd "
+STATUS_LENGTH = len(STATUS_PATTERN)
+
+
+def status_kind(line):
+    """Bodiless and 101 flags from a start line's first 13 bytes, both False unless they form a status line."""
+    if len(line) < STATUS_LENGTH:
+        return False, False
+    for byte, want in zip(line, STATUS_PATTERN):
+        if want == ord("d"):
+            if not 0x30 <= byte <= 0x39:
+                return False, False
+        elif byte != want:
+            return False, False
+    code = int(line[9:12])
+    bodiless = (100 <= code <= 199 and code != 101) or code in (204, 304)
+    return bodiless, code == 101
+
+
 def pack_record(flow, line, status, handler, length_field):
     return (flow << 25) | (line << 18) | (status << 15) | (handler << 5) | length_field
 
@@ -197,6 +218,9 @@ class FlowState:
     phase: int = START
     response: bool = False
     start_bytes: bytes = b""
+    status_bytes: bytes = b""
+    bodiless: bool = False
+    switching: bool = False
     line: int = 0
     sub: int = LINE_START
     name: bytearray = field(default_factory=bytearray)
@@ -588,6 +612,8 @@ class Block:
             return
         if phase == OPAQUE:
             return
+        if phase == START and byte != LF and len(state.status_bytes) < STATUS_LENGTH:
+            state.status_bytes += bytes([byte])
         if byte == CR and phase in (START, TRAILER):
             if phase == START and len(state.start_bytes) < 2:
                 state.start_bytes += bytes([byte])
@@ -597,6 +623,8 @@ class Block:
                 state.response = state.start_bytes == b"ht"
                 state.phase = HEADER
                 self.new_block(state)
+                state.bodiless, state.switching = status_kind(state.status_bytes)
+                state.status_bytes = b""
             elif len(state.start_bytes) < 2:
                 state.start_bytes += bytes([lower(byte)])
             return
@@ -745,7 +773,13 @@ class Block:
         if state.response or state.cl_seen or state.te_seen:
             events.append((lane, "cut", None))
             state.count_source = (beat_index, lane)
-        if state.te_seen and state.te_chunked:
+        # RFC 9112 section 6.3 rule 1 comes before the fields, and a 101 switches the connection to another protocol
+        if state.bodiless:
+            state.phase = START
+            state.start_bytes = b""
+        elif state.switching:
+            self.go_opaque(state)
+        elif state.te_seen and state.te_chunked:
             state.phase = CHUNK_SIZE
             state.chunk_digits = 0
             state.chunk_value = 0

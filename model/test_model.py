@@ -7,7 +7,7 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from hdp_model import (  # noqa: E402
-    Beat, Block, CHUNK_DATA, EMPTY, HIT, LONG, MISS, REG_FLOW_CLEAR, REG_LOAD_CMD, REG_LOAD_HASH, REG_LOAD_INFO,
+    Beat, Block, CHUNK_DATA, EMPTY, HIT, LONG, MISS, OPAQUE, REG_FLOW_CLEAR, REG_LOAD_CMD, REG_LOAD_HASH, REG_LOAD_INFO,
     Request, START, STALL_COUNTERS, TAG_HIT, arbitration_rounds, beats_from_bytes, crc32c, pack_record, unpack_record,
 )
 from gen_cases import forged_name  # noqa: E402
@@ -258,6 +258,54 @@ def test_response_goes_opaque_until_cleared():
     assert block.counters["RECORDS"] == 0 and block.counters["OPAQUE_EVENTS"] == 1
     block = run([(3, response), (3, b"GET /y HTTP/1.1\r\nB: 1\r\n\r\n")], events={1: [(REG_FLOW_CLEAR, 3)]})
     assert block.counters["RECORDS"] == 1
+
+
+OK_RESPONSE = b"HTTP/1.1 200 OK\r\nContent-Length: 0\r\nServer: s\r\n\r\n"
+BODILESS_RESPONSES = [b"HTTP/1.1 304 Not Modified\r\nEtag: a\r\n\r\n", b"HTTP/1.1 100 Continue\r\nEtag: a\r\n\r\n",
+                      b"HTTP/1.1 103 Early Hints\r\nEtag: a\r\n\r\n", b"HTTP/1.1 204 No Content\r\nEtag: a\r\n\r\n",
+                      b"HTTP/1.1 304 Not Modified\r\nContent-Length: 40\r\n\r\n",
+                      b"HTTP/1.0 199 x\r\nTransfer-Encoding: chunked\r\n\r\n",
+                      b"HTTP/1.1 204 \r\nContent-Length: 3\r\nTransfer-Encoding: chunked\r\n\r\n"]
+
+
+def lines_of(block):
+    return [unpack_record(record)["line"] for record in block.records]
+
+
+def test_bodiless_response_ends_at_header_end():
+    for first in BODILESS_RESPONSES:
+        block = run([(5, first + OK_RESPONSE)])
+        assert lines_of(block)[-2:] == [0, 1], first
+        assert len(block.records) == first.count(b": ") + 2, first
+        assert block.counters["OPAQUE_EVENTS"] == 0, first
+        assert block.live[5].phase == START, first
+
+
+def test_status_code_split_anywhere():
+    first = b"HTTP/1.1 304 Not Modified\r\nEtag: a\r\n\r\n"
+    for place in range(1, 16):
+        for tlast in (True, False):
+            beats = beats_from_bytes(5, first[:place], tlast=tlast)
+            if tlast:
+                beats += beats_from_bytes(6, b"GET / HTTP/1.1\r\nA: 1\r\n\r\n")
+            beats += beats_from_bytes(5, first[place:] + OK_RESPONSE)
+            block = Block(2)
+            block.run(beats)
+            assert lines_of(block)[-3:] == [0, 0, 1], (place, tlast)
+            assert block.counters["OPAQUE_EVENTS"] == 0, (place, tlast)
+
+
+def test_status_line_needs_its_form():
+    for first in (b"HTTP/1.1 101 Switching Protocols\r\nUpgrade: x\r\n\r\n",
+                  b"HTTP/1.1 101 Switching Protocols\r\nContent-Length: 0\r\n\r\n",
+                  b"HTTP/1.1 304\r\nEtag: a\r\n\r\n", b"http/1.1 304 x\r\nEtag: a\r\n\r\n",
+                  b"HTTP/1.1 30 x\r\nEtag: a\r\n\r\n", b"HTTP/1.1  304 x\r\nEtag: a\r\n\r\n",
+                  b"HTTP/11 304 x\r\nEtag: a\r\n\r\n", b"HTTP/1.1 3o4 x\r\nEtag: a\r\n\r\n",
+                  b"HTTP/1.1 205 x\r\nEtag: a\r\n\r\n"):
+        block = run([(5, first + OK_RESPONSE)])
+        assert len(block.records) == 1, first
+        assert block.counters["OPAQUE_EVENTS"] == 1, first
+        assert block.live[5].phase == OPAQUE, first
 
 
 def test_protocol_error_restores_saved_state():
