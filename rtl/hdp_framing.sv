@@ -14,6 +14,8 @@ module hdp_framing
     input  logic         sample_cl_seen,
     input  logic         sample_cl_bad,
     input  logic         sample_cl_fifteen,   // the value has 15 digits, so it is compared with 2^48
+    input  logic         sample_bodiless,     // 1xx but 101, 204 or 304 status
+    input  logic         sample_switching,    // 101 status
     input  logic [3:0]   sample_chunk_digits,
     input  logic [59:0]  sample_digits,       // decimal Content-Length or hex chunk size
 
@@ -50,6 +52,7 @@ module hdp_framing
     logic        first_cl_seen;
     logic        first_cl_bad;
     logic        first_cl_fifteen;
+    logic        first_bodiless;
     logic [3:0]  first_chunk_digits;
     logic [59:0] first_digits;
 
@@ -61,15 +64,22 @@ module hdp_framing
         end
     end
 
+    // The fields of a 1xx, 204 or 304 response are masked here rather than in the phase logic, because B1's metal
+    // patch reads first_te_seen and first_cl_seen and must find them 0 for such a header end.
+    logic fields_off;
+
+    assign fields_off = sample_bodiless || sample_switching;
+
     always_ff @(posedge clk) begin
         if (sample_valid) begin
             first_tag <= sample_tag;
             first_chunk <= sample_chunk;
-            first_te_seen <= sample_te_seen;
+            first_te_seen <= sample_te_seen && !fields_off;
             first_te_chunked <= sample_te_chunked;
-            first_cl_seen <= sample_cl_seen;
+            first_cl_seen <= sample_cl_seen && !fields_off;
             first_cl_bad <= sample_cl_bad;
             first_cl_fifteen <= sample_cl_fifteen;
+            first_bodiless <= sample_bodiless;
             first_chunk_digits <= sample_chunk_digits;
             first_digits <= sample_digits;
         end
@@ -99,7 +109,7 @@ module hdp_framing
             else if (first_digits == '0) phase = PH_START;
             else phase = PH_BODY;
         end else begin
-            phase = PH_OPAQUE;
+            phase = first_bodiless ? PH_START : PH_OPAQUE;
         end
         for (int index = 0; index < 3; index++) begin
             group[index] = 14'(first_digits[16*index + 12 +: 4]) * 14'd1000

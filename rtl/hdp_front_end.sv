@@ -289,6 +289,8 @@ module hdp_front_end #(
     logic                   sample_cl_seen;
     logic                   sample_cl_bad;
     logic                   sample_cl_fifteen;
+    logic                   sample_bodiless;
+    logic                   sample_switching;
     logic [3:0]             sample_chunk_digits;
     logic [59:0]            sample_digits;
     logic                   decision_valid;
@@ -356,6 +358,8 @@ module hdp_front_end #(
         .sample_cl_seen      (sample_cl_seen),
         .sample_cl_bad       (sample_cl_bad),
         .sample_cl_fifteen   (sample_cl_fifteen),
+        .sample_bodiless     (sample_bodiless),
+        .sample_switching    (sample_switching),
         .sample_chunk_digits (sample_chunk_digits),
         .sample_digits       (sample_digits),
         .p3_valid            (p3_valid),
@@ -402,6 +406,8 @@ module hdp_front_end #(
         .sample_cl_seen      (sample_cl_seen),
         .sample_cl_bad       (sample_cl_bad),
         .sample_cl_fifteen   (sample_cl_fifteen),
+        .sample_bodiless     (sample_bodiless),
+        .sample_switching    (sample_switching),
         .sample_chunk_digits (sample_chunk_digits),
         .sample_digits       (sample_digits),
         .decision_valid      (decision_valid),

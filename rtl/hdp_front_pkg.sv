@@ -49,7 +49,7 @@ package hdp_front_pkg;
     localparam logic [1:0] ITEM_CL   = 2'd1;
     localparam logic [1:0] ITEM_TE   = 2'd2;
 
-    localparam int STATE_BITS = 120;
+    localparam int STATE_BITS = 122;
 
     // Per-lane results of the P2 lane parse
     typedef struct packed {
@@ -176,6 +176,11 @@ package hdp_front_pkg;
         logic       cl_fifteen;    // a value of exactly 15 digits, compared with 2^48 later
         logic       te_seen;
         logic       te_chunked;
+        logic       bodiless;          // the block's status line is 1xx but 101, 204 or 304
+        logic       switching;         // the block's status line is 101
+        logic [3:0] status_length;     // bytes of the open start line, up to 13
+        logic       status_match;      // and they fit a status line
+        logic [2:0][3:0] status_code;  // its code digits, index 0 the hundreds
     } detail_t;
 
     function automatic logic [7:0] lowercase(input logic [7:0] value);
@@ -183,8 +188,9 @@ package hdp_front_pkg;
     endfunction
 
     // SAVED STATE
-    // Bits 16:0 phase, sub, line and block flags, 32:17 by line position, 58:27 name hash,
-    // 118:59 digits of the open or last Content-Length value, chunk-size digits or the count, 119 fifteen digits.
+    // Bits 16:0 phase, sub, line and block flags, 38:17 by phase and line position, 58:27 name hash,
+    // 118:59 digits of the open or last Content-Length value, chunk-size digits or the count, 119 fifteen digits,
+    // 121:120 status of the block.
     localparam int HASH_LOW = 27;
     localparam int DIGITS_LOW = 59;
 
@@ -203,6 +209,11 @@ package hdp_front_pkg;
         saved[15] = detail.te_chunked;
         saved[16] = line_state.framed;
         saved[119] = detail.cl_fifteen;
+        saved[120] = detail.bodiless;
+        saved[121] = detail.switching;
+        if (line_state.phase == PH_START) begin
+            saved[38:22] = {detail.status_code, detail.status_match, detail.status_length};
+        end
         if (line_state.phase == PH_HEADER && line_state.sub == LINE_NAME) begin
             saved[26:17] = {line_state.all_cr, line_state.alive, line_state.name_length};
         end else if (line_state.phase == PH_HEADER && line_state.sub == LINE_VALUE) begin
@@ -242,7 +253,12 @@ package hdp_front_pkg;
         detail.te_seen = saved[14];
         detail.te_chunked = saved[15];
         detail.cl_fifteen = saved[119];
+        detail.bodiless = saved[120];
+        detail.switching = saved[121];
         detail.chunk_in_digits = 1'b1;
+        if (saved[2:0] == PH_START) begin
+            {detail.status_code, detail.status_match, detail.status_length} = saved[38:22];
+        end
         if (saved[2:0] == PH_HEADER && saved[4:3] == LINE_VALUE) begin
             {detail.te_last, detail.te_position, detail.cl_duplicate, detail.cl_digits,
              detail.cl_state, detail.started, detail.field} = saved[32:17];

@@ -66,6 +66,8 @@ module hdp_lane_parse
     output logic                          sample_cl_seen,
     output logic                          sample_cl_bad,
     output logic                          sample_cl_fifteen,
+    output logic                          sample_bodiless,
+    output logic                          sample_switching,
     output logic [3:0]                    sample_chunk_digits,
     output logic [59:0]                   sample_digits,
 
@@ -813,6 +815,123 @@ module hdp_lane_parse
         end
     end
 
+    // P2 STATUS LINE
+    // The first 13 bytes of a start line are compared with "HTTP/d.d ddd ". A pass ends inside a start line only
+    // at a beat end, so a line carried in starts at lane 0. A pass closes at most one status line, because that
+    // block's header end ends the pass.
+    localparam int STATUS_LENGTH = 13;
+
+    function automatic logic status_fit(input logic [7:0] value, input int place);
+        logic fit;
+        case (place)
+            0:       fit = value == 8'h48;
+            1, 2:    fit = value == 8'h54;
+            3:       fit = value == 8'h50;
+            4:       fit = value == 8'h2F;
+            6:       fit = value == 8'h2E;
+            8, 12:   fit = value == 8'h20;
+            default: fit = value >= 8'h30 && value <= 8'h39;
+        endcase
+        return fit;
+    endfunction
+
+    function automatic logic [1:0] status_kind(input logic [2:0][3:0] code);
+        logic bodiless;
+        logic switching;
+        switching = code[0] == 4'd1 && code[1] == 4'd0 && code[2] == 4'd1;
+        bodiless = (code[0] == 4'd1 && !switching)
+                || ((code[0] == 4'd2 || code[0] == 4'd3) && code[1] == 4'd0 && code[2] == 4'd4);
+        return {switching, bodiless};
+    endfunction
+
+    logic [15:0]                   start_line;      // parsed lanes of a start line
+    logic                          status_open;     // a start line is carried in
+    logic [15:0]                   line_head;       // first lane of a start line that begins in the pass
+    logic [15:0]                   closed_from;     // a start line LF at or after the lane
+    logic [15:0][STATUS_LENGTH-1:0] status_hit;     // the byte fits that place, or the lane is empty
+    logic [15:0]                   fresh_fit;       // bytes from the lane on fit the pattern from its start
+    logic [STATUS_LENGTH:1]        carried_fit;     // bytes from lane 0 on fit the pattern from that place
+    logic [15:0][3:0]              byte_digit;
+    logic [2:0][3:0]               carried_code;
+    logic                          carried_match;
+    logic [1:0]                    closed_kind;
+    logic [3:0]                    open_length;
+    logic                          open_match;
+    logic [2:0][3:0]               open_code;
+
+    always_comb begin
+        status_open = base.status_length != '0;
+        for (int lane = 0; lane < 16; lane++) begin
+            start_line[lane] = p2_parsed[lane]
+                            && (p2_lane_state[lane] == LS_REQUEST || p2_lane_state[lane] == LS_RESPONSE);
+            closed_from[lane] = |(p2_block_start >> lane);
+            byte_digit[lane] = p2_data[8*lane +: 4];
+            for (int place = 0; place < STATUS_LENGTH; place++) begin
+                status_hit[lane][place] = !valid[lane] || status_fit(p2_data[8*lane +: 8], place);
+            end
+        end
+        line_head[0] = start_line[0] && !status_open;
+        for (int lane = 1; lane < 16; lane++) line_head[lane] = start_line[lane] && !start_line[lane - 1];
+        for (int lane = 0; lane < 16; lane++) begin
+            fresh_fit[lane] = 1'b1;
+            for (int place = 0; place < STATUS_LENGTH; place++) begin
+                if (lane + place < 16 && !status_hit[(lane + place < 16) ? lane + place : 0][place]) begin
+                    fresh_fit[lane] = 1'b0;
+                end
+            end
+        end
+        for (int start_place = 1; start_place <= STATUS_LENGTH; start_place++) begin
+            carried_fit[start_place] = 1'b1;
+            for (int place = start_place; place < STATUS_LENGTH; place++) begin
+                if (!status_hit[place - start_place][place]) carried_fit[start_place] = 1'b0;
+            end
+        end
+
+        // code of the carried line, each digit from the carried state or from its lane here
+        for (int code_digit = 0; code_digit < 3; code_digit++) begin
+            carried_code[code_digit] = base.status_code[code_digit];
+            for (int start_place = 1; start_place <= 9 + code_digit; start_place++) begin
+                if (32'(base.status_length) == start_place && 9 + code_digit - start_place < 32'(p2_count)) begin
+                    carried_code[code_digit] = byte_digit[9 + code_digit - start_place];
+                end
+            end
+        end
+
+        carried_match = base.status_match
+                     && carried_fit[(status_open && base.status_length <= 4'(STATUS_LENGTH)) ? int'(base.status_length) : 1];
+
+        // status of a start line closed in the pass
+        closed_kind = '0;
+        if (status_open && carried_match) closed_kind = status_kind(carried_code);
+        for (int lane = 0; lane + STATUS_LENGTH < 16; lane++) begin
+            if (line_head[lane] && closed_from[lane] && fresh_fit[lane]) begin
+                closed_kind = closed_kind
+                            | status_kind({byte_digit[lane + 11], byte_digit[lane + 10], byte_digit[lane + 9]});
+            end
+        end
+
+        // start line open at the beat end
+        open_length = '0;
+        open_match = 1'b0;
+        open_code = '0;
+        if (status_open && !(|p2_block_start)) begin
+            open_length = (5'(base.status_length) + p2_count > 5'(STATUS_LENGTH)) ? 4'(STATUS_LENGTH)
+                        : base.status_length + 4'(p2_count);
+            open_match = carried_match;
+            open_code = carried_code;
+        end
+        for (int lane = 0; lane < 16; lane++) begin
+            if (line_head[lane] && !closed_from[lane]) begin
+                open_length = (p2_count - 5'(lane) > 5'(STATUS_LENGTH)) ? 4'(STATUS_LENGTH) : 4'(p2_count - 5'(lane));
+                open_match = fresh_fit[lane];
+                for (int code_digit = 0; code_digit < 3; code_digit++) begin
+                    open_code[code_digit] = (lane + 9 + code_digit < 16 && 5'(lane + 9 + code_digit) < p2_count)
+                                     ? byte_digit[(lane + 9 + code_digit < 16) ? lane + 9 + code_digit : 0] : 4'd0;
+                end
+            end
+        end
+    end
+
     // P2 STATE AT THE PASS END
     detail_t detail_end;
     logic    block_cl_bad;
@@ -841,6 +960,10 @@ module hdp_lane_parse
         detail_end.te_seen = te_colons_before[16];
         detail_end.te_chunked = block_te_chunked;
         detail_end.chunk_in_digits = 1'b1;
+        {detail_end.switching, detail_end.bodiless} = (|p2_block_start) ? closed_kind : {base.switching, base.bodiless};
+        detail_end.status_length = open_length;
+        detail_end.status_match = open_match;
+        detail_end.status_code = open_code;
 
         // the last line of a final pass stays open
         tail_first = !any_lf;
@@ -920,6 +1043,8 @@ module hdp_lane_parse
         sample_cl_seen = detail_end.cl_seen;
         sample_cl_bad = detail_end.cl_bad;
         sample_cl_fifteen = detail_end.cl_fifteen;
+        sample_bodiless = detail_end.bodiless;
+        sample_switching = detail_end.switching;
         sample_chunk_digits = (chunk_total > 5'd15) ? 4'd15 : 4'(chunk_total);
         sample_digits = digits_next[59:0];
     end
