@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-b1 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE b1 b1-model b1-bench b1-coverage b1-records b1-records-fails b1-bench-fails a0-bench-on-b1-fails mutant23-proof mutant23-proof-fails
+.PHONY: power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-b1 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE b1 b1-model b1-bench b1-coverage b1-records b1-records-fails b1-bench-fails a0-bench-on-b1-fails mutant23-proof mutant23-proof-fails record-latency record-latency-fails
 
 all: flow
 
@@ -728,8 +728,8 @@ OWN := scripts/own_check.sh
 # lets the others finish when one fails, and prints each step's start, end and seconds from build/ci/steps.txt.
 CI := build/ci
 CI_FLOW_STEPS := flow_checks floorplan_check_refuses synthesis placement floorplan_targets early equivalence
-CI_STEPS := model cases gate_enables gate_enables_refuse mutant23_proof mutant23_proof_refuses function coverage b1_records \
-	b1_bench $(CI_FLOW_STEPS)
+CI_STEPS := model cases record_latency record_latency_refuses gate_enables gate_enables_refuse mutant23_proof \
+	mutant23_proof_refuses function coverage b1_records b1_bench $(CI_FLOW_STEPS)
 
 # Coverage has a sign-off run of its own, so that its simulator builds never wait for a core behind the mutants.
 # It is the longest step: the simulator takes about 10 and 14 minutes on one core for its two builds with line
@@ -742,6 +742,8 @@ CI_B1_JOBS ?= 4
 # side by side, don't rewrite the same source stamps at once.
 ci_model = $(OWN) model $(MAKE) check-model
 ci_cases = $(OWN) cases $(MAKE) check-cases
+ci_record_latency = $(OWN) record_latency $(MAKE) record-latency
+ci_record_latency_refuses = $(OWN) record_latency_refuses $(MAKE) record-latency-fails
 ci_gate_enables = $(OWN) gate_enables $(MAKE) gate-enables GATE_RUNS=all SIM_THREADS=2
 ci_gate_enables_refuse = $(OWN) gate_enables_refuse $(MAKE) gate-enables-fails SIM_THREADS=2
 ci_mutant23_proof = $(OWN) mutant23_proof $(MAKE) mutant23-proof
@@ -765,6 +767,7 @@ ci_equivalence = $(OWN) equivalence $(MAKE) equivalence -o $(FLOW)/3_2_stitch.od
 ci-step-placement: ci-step-synthesis
 ci-step-b1_bench: ci-step-b1_records
 ci-step-gate_enables_refuse: ci-step-gate_enables
+ci-step-record_latency_refuses: ci-step-record_latency
 ci-step-mutant23_proof_refuses: ci-step-mutant23_proof
 ci-step-floorplan_targets ci-step-early ci-step-equivalence: ci-step-placement
 
@@ -806,6 +809,43 @@ check-cases:
 
 check-model:
 	python3 model/test_model.py
+
+# RECORD LATENCY
+# A directed bench at SLOTS = 3, built in Verilator like the locked bench: passes of two record transfers after
+# idle, back to back and after back-pressure, each record valid by cycle 12 of its beat.
+RECORD_LATENCY := build/record_latency
+RECORD_LATENCY_SIM := $(SIM_MACROS) tb/macros/icg_lvt.v tb/macros/tie_lvt.v \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/record_latency_tb.sv
+
+# The C++ model is compiled without optimization, because the run takes a few thousand cycles and the build is
+# most of the time.
+# run_record_latency FILES FOLDER
+define run_record_latency
+rm -rf $(2) && mkdir -p $(2); \
+verilator --binary --timing -Wno-fatal -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module record_latency_tb -Mdir $(2)/obj $(1) $(RECORD_LATENCY_SIM) \
+	> $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }; \
+timeout 300 $(2)/obj/Vrecord_latency_tb > $(2)/run.log 2>&1; status=$$?; \
+grep -E '^(beat|back-pressure|MISS|timed|LATENCY|%Error)' $(2)/run.log; \
+if [ $$status -eq 0 ] && ! grep -q '^LATENCY PASS' $(2)/run.log; then echo "no LATENCY PASS"; status=1; fi; \
+(exit $$status)
+endef
+
+record-latency:
+	@$(call run_record_latency,$(RTL_FILES),$(RECORD_LATENCY)/rtl)
+
+# The record output without its SLOTS = 3 load path, which takes every transfer from the FIFO a cycle after its
+# write, must be refused on the third record of the first timed beat.
+record-latency-fails:
+	@mkdir -p $(RECORD_LATENCY)/queued
+	sed 's/^\(    if (TRANSFERS\) > 1) begin : gen_bypass$$/\1 > 2) begin : gen_bypass/' rtl/hdp_record.sv \
+		> $(RECORD_LATENCY)/queued/hdp_record.sv
+	@! cmp -s rtl/hdp_record.sv $(RECORD_LATENCY)/queued/hdp_record.sv
+	@$(call run_record_latency,$(patsubst rtl/hdp_record.sv,$(RECORD_LATENCY)/queued/hdp_record.sv,$(RTL_FILES)),\
+		$(RECORD_LATENCY)/queued/run); status=$$?; log=$(RECORD_LATENCY)/queued/run/run.log; \
+	if [ $$status -ne 0 ] && grep -q '^MISS beat 6 (idle FIFO: three names after idle): record valid in cycle 13' $$log \
+		&& grep -q '^LATENCY FAIL' $$log; then \
+		echo "the record latency check refused the record output without its SLOTS = 3 load path"; \
+	else echo "the record latency check did not refuse the record output without its load path (exit $$status)"; exit 1; fi
 
 # GATE ENABLES
 # The bench runs with a monitor beside it, which fails any core cycle in which a macro's chip enable (the flow-state
