@@ -413,6 +413,15 @@ stall: in a beat with more name ends than ``SLOTS``, the names of its *k*-th
 pass (counted from 0) leave no later than cycle 12 + *k*, plus the other
 stalls in between.
 
+The record output carries one transfer a cycle. With ``SLOTS`` = 1 or 2 a pass
+makes one transfer, which is valid in its cycle 12. With ``SLOTS`` = 3 a pass
+of three records makes two, and a pass's first transfer can go straight into
+the output register, so its transfers can be valid in its cycles 11 and 12.
+Each transfer of an earlier pass that is not yet valid on ``m_rec_tdata`` in
+the pass's cycle 10 then delays them by one cycle, an exception to the bound
+above that no stall counter counts. A pass of two transfers emitted one cycle
+behind another such pass, for example, leaves one cycle late.
+
 Hash and dictionary
 -------------------
 
