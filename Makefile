@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-b1 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE b1 b1-model b1-bench b1-coverage b1-records b1-records-fails b1-bench-fails a0-bench-on-b1-fails mutant23-proof mutant23-proof-fails record-latency record-latency-fails
+.PHONY: register-bridge power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-b1 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE b1 b1-model b1-bench b1-coverage b1-records b1-records-fails b1-bench-fails a0-bench-on-b1-fails mutant23-proof mutant23-proof-fails record-latency record-latency-fails
 
 all: flow
 
@@ -728,8 +728,8 @@ OWN := scripts/own_check.sh
 # lets the others finish when one fails, and prints each step's start, end and seconds from build/ci/steps.txt.
 CI := build/ci
 CI_FLOW_STEPS := flow_checks floorplan_check_refuses synthesis placement floorplan_targets early equivalence
-CI_STEPS := model cases record_latency record_latency_refuses gate_enables gate_enables_refuse mutant23_proof \
-	mutant23_proof_refuses function coverage b1_records b1_bench $(CI_FLOW_STEPS)
+CI_STEPS := model cases record_latency record_latency_refuses register_bridge gate_enables gate_enables_refuse \
+	mutant23_proof mutant23_proof_refuses function coverage b1_records b1_bench $(CI_FLOW_STEPS)
 
 # Coverage has a sign-off run of its own, so that its simulator builds never wait for a core behind the mutants.
 # It is the longest step: the simulator takes about 10 and 14 minutes on one core for its two builds with line
@@ -744,6 +744,7 @@ ci_model = $(OWN) model $(MAKE) check-model
 ci_cases = $(OWN) cases $(MAKE) check-cases
 ci_record_latency = $(OWN) record_latency $(MAKE) record-latency
 ci_record_latency_refuses = $(OWN) record_latency_refuses $(MAKE) record-latency-fails
+ci_register_bridge = $(OWN) register_bridge $(MAKE) register-bridge
 ci_gate_enables = $(OWN) gate_enables $(MAKE) gate-enables GATE_RUNS=all SIM_THREADS=2
 ci_gate_enables_refuse = $(OWN) gate_enables_refuse $(MAKE) gate-enables-fails SIM_THREADS=2
 ci_mutant23_proof = $(OWN) mutant23_proof $(MAKE) mutant23-proof
@@ -921,6 +922,24 @@ mutant23-proof-fails:
 		&& grep -qE 'summary:   failed assertion .* at props.sv:$(MUTANT23_LINE)\.' $(MUTANT23)/broken.log; then \
 		echo "the mutant 23 check refused the lane parse whose non-final passes set chunk_in_digits"; \
 	else echo "the mutant 23 check did not refuse the broken lane parse as expected (exit $$status)"; exit 1; fi
+
+# REGISTER BRIDGE
+# The bridge's own testbench, with both resets cut into requests in flight, runs in Verilator on the RTL of
+# design.json (BRIDGE_RTL for another copy) and passes only on its PASS line.
+BRIDGE := build/register_bridge
+BRIDGE_RTL ?= $(RTL_FILES)
+BRIDGE_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+register-bridge:
+	@rm -rf $(BRIDGE)/obj && mkdir -p $(BRIDGE)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+		--top-module register_bridge_tb --Mdir $(BRIDGE)/obj -o bridge --build-jobs 3 $(BRIDGE_RTL) $(SIM_MACROS) \
+		tb/macros/icg_lvt.v tb/macros/tie_lvt.v $(BRIDGE_CELLS) tb/register_bridge_tb.sv > $(BRIDGE)/build.log 2>&1 \
+		|| { tail -30 $(BRIDGE)/build.log; exit 1; }
+	@timeout 600 $(BRIDGE)/obj/bridge > $(BRIDGE)/run.log 2>&1; status=$$?; \
+	grep -E '^BRIDGE ' $(BRIDGE)/run.log; \
+	if [ $$status -eq 0 ] && grep -q '^BRIDGE PASS' $(BRIDGE)/run.log; then echo "the register bridge passed"; \
+	else echo "the register bridge failed (simulation exit $$status)"; exit 1; fi
 
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_FUNCTION_OUT ?= build/signoff/function
