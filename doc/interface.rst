@@ -221,8 +221,9 @@ Lookup of a name being inserted                The old set or the new entry, dec
                                                whether the lookup's round is before the way's
                                                write. Either is a correct outcome.
 Two register requests                          Never at once: the port carries one at a time.
-Register access during a core reset            Not acknowledged until the core is back. A
-                                               request caught by the reset completes with
+Register access during a core reset            Not acknowledged until the core is back,
+                                               unless the core answered it before the reset.
+                                               A request caught by the reset completes with
                                                ``reg_err`` and no effect.
 Register access during a register reset        Never acknowledged. Its effect in the core is
                                                free.

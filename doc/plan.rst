@@ -530,17 +530,32 @@ Core reset
    into all 128 flow states and clears every dictionary row (the three
    descriptors become enabled) in 256 cycles, and ``s_axis_tready`` stays low
    until then. ``m_rec_tvalid`` and ``m_val_tvalid`` are low during reset, and
-   everything in flight is lost. A register request that needs the core is not
-   acknowledged while the core is in reset or initializing. A request caught
-   by a core reset is never carried out. The bridge completes it with
-   ``reg_err`` set once the core is back.
+   everything in flight is lost. A register request that needs the core and
+   reaches it during the reset or the initialization waits until the core is
+   back. A request that is still up when the core reset ends, with no answer
+   on its way, was caught by the reset. It is never carried out, and the
+   bridge completes it with ``reg_err`` set once the core is back. A request
+   made during the initialization is carried out when the initialization
+   ends. The core reset does not clear the bridge's response, so an answer
+   that left the core before the reset still reaches the register side with
+   its data, which can happen while the core is in reset.
 Register reset
-   Clears the bridge and ``reg_ack``. The stream is not disturbed. A request in
-   flight may or may not take effect in the core, and is never acknowledged.
+   Clears the handshake state of the bridge's register side and ``reg_ack``.
+   The stream is not disturbed. A request in flight may or may not take effect
+   in the core, and is never acknowledged. The held address and data keep
+   their values until the next request, because the core can still sample
+   the cut request for a few cycles. The core drops a request whose level
+   falls before it is answered. A caught request is then never answered, and
+   a loader command runs to its end without an acknowledge, after which the
+   core takes the next request.
 
 The minimum length of either reset is 4 cycles of ``core_clk`` and 4 cycles of
 ``reg_clk`` (0.8 us when the register clock runs at 5 MHz, 20 ns at 200 MHz).
-That covers both synchronizers and the handshake state of the other side.
+That covers both reset synchronizers. After a core reset of that length, an
+answer that left the core before it has reached the register side before the
+core is back. After a register reset of that length, the core has seen the
+cut request fall and withdrawn any acknowledge it raised for it before the
+register side starts the next request.
 
 Scan
 ----

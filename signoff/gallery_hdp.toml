@@ -58,15 +58,15 @@ reason = "the register bridge's request and acknowledge and the core's ready fla
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_err"]
 to = ["u_regs.reg_rdata", "u_regs.reg_err"]
-reason = "the response is held in core_clk registers from before the acknowledge until the next request; reg_clk takes it on the synchronized acknowledge"
+reason = "the response is written in core_clk registers no later than the edge that raises the acknowledge and is held, also through a core reset, until the core starts on the next request; reg_clk takes it only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"
 from = ["u_regs.bridge_wdata"]
 to = ["u_regs.clear_flow"]
-reason = "clear_flow samples the held command word every core cycle, and its only reader takes it in the cycle that clear_valid marks, which follows from the synchronized request; the word is stable from before the request until the acknowledge"
+reason = "clear_flow samples the held command word every core cycle, and its only reader takes it in the cycle that clear_valid marks, which follows from the synchronized request; the word is loaded in the edge that raises the request and has no reset, so it is stable, also through a register reset, until the next request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.bridge_addr", "u_regs.bridge_wdata", "u_regs.bridge_we"]
-reason = "the command is held in reg_clk registers while the request is up; core_clk takes it on the synchronized request"
+reason = "the command is loaded into reg_clk registers in the edge that raises the request and is held, also through a register reset, until the next request starts; core_clk takes it only on the synchronized request, and the next command is loaded only after the core has seen that request fall, which the falling acknowledge shows and the minimum register reset covers"
