@@ -147,6 +147,22 @@ module register_bridge_tb;
         return core_rst_n === 1'b1 && core_since_release >= INIT_CYCLES;
     endfunction
 
+    // HELD COMMAND MONITOR
+    // The command crosses without a synchronizer, so it must not change in a core cycle that can sample it.
+    // The synchronized request is read inside the block, since no port shows when the core stops sampling.
+    logic [48:0] command_before;
+    bit          sampled_before;
+
+    always @(posedge core_clk) begin
+        logic [48:0] command;
+        command = {dut.u_regs.bridge_we, dut.u_regs.bridge_addr, dut.u_regs.bridge_wdata};
+        if (sampled_before && dut.u_regs.req_synced === 1'b1 && command !== command_before)
+            miss($sformatf("held command changed from %h to %h while the core could sample it", command_before,
+                           command));
+        command_before = command;
+        sampled_before = dut.u_regs.req_synced === 1'b1;
+    end
+
     // REGISTER HANDSHAKE MONITOR
     // reg_ack may rise only for a request that is up, and never during a register reset.
     logic reg_ack_before = 1'b0;
