@@ -187,6 +187,14 @@ module register_bridge_tb;
         #0.2;
     endtask
 
+    // A master in reset lowers every output, also the command it was holding
+    task automatic reg_master_reset();
+        reg_req   = 1'b0;
+        reg_we    = 1'b0;
+        reg_addr  = '0;
+        reg_wdata = '0;
+    endtask
+
     task automatic reg_raise(bit write, logic [15:0] addr, logic [31:0] data);
         reg_we    = write;
         reg_addr  = addr;
@@ -407,7 +415,7 @@ module register_bridge_tb;
                     repeat (delay)
                         reg_step();
                     reg_rst_n = 1'b0;
-                    reg_req   = 1'b0;
+                    reg_master_reset();
                     if (dut.u_regs.load_state != 0)
                         loader_busy++;
                     #(reset_length());
@@ -466,7 +474,7 @@ module register_bridge_tb;
                 @(posedge core_clk);
             #0.1;
             reg_rst_n = 1'b0;
-            reg_req   = 1'b0;
+            reg_master_reset();
             #(reset_length());
             reg_rst_n = 1'b1;
             reg_raise(1'b1, name_address(6), value);
@@ -557,7 +565,7 @@ module register_bridge_tb;
                 #(CORE_PERIOD * (index - 3));
             core_rst_n = 1'b0;
             reg_rst_n  = 1'b0;
-            reg_req    = 1'b0;
+            reg_master_reset();
             #(reset_length());
             core_rst_n = 1'b1;
             reg_rst_n  = 1'b1;
