@@ -175,9 +175,9 @@ Each is synchronized inside the block by two flip-flops of its own clock. They
 can be asserted and released in any order, alone or together, and each must
 stay low for at least 4 cycles of ``core_clk`` and 4 cycles of ``reg_clk``. After
 ``core_rst_n`` rises the block clears its flow states and dictionary in 256
-cycles of ``core_clk`` and holds ``s_axis_tready`` low until then. A reset of one
-domain alone leaves the other running, as the interface's Resets section
-states.
+cycles of ``core_clk``, and ``s_axis_tready`` rises at the 259th rising edge of
+``core_clk`` after ``core_rst_n`` rises. A reset of one domain alone leaves the
+other running, as the specification's Resets section states.
 
 Register port
 -------------

@@ -223,8 +223,10 @@ Lookup of a name being inserted                The old set or the new entry, dec
 Two register requests                          Never at once: the port carries one at a time.
 Register access during a core reset            Not acknowledged until the core is back,
                                                unless the core answered it before the reset.
-                                               A request caught by the reset completes with
-                                               ``reg_err`` and no effect.
+                                               A request caught by the reset, whether raised
+                                               while the core is in reset or in flight when
+                                               the reset starts, completes with ``reg_err``
+                                               and no effect once the core is back.
 Register access during a register reset        Never acknowledged. Its effect in the core is
                                                free.
 ``FLOW_CLEAR`` during the flow's segment       Takes effect at the flow's next segment.

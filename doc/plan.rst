@@ -528,8 +528,10 @@ Core reset
    Clears the pipeline, the FIFOs, the counters, the flow-clear marks and the
    loader registers in the core. After it ends the core writes the reset state
    into all 128 flow states and clears every dictionary row (the three
-   descriptors become enabled) in 256 cycles, and ``s_axis_tready`` stays low
-   until then. ``m_rec_tvalid`` and ``m_val_tvalid`` are low during reset, and
+   descriptors become enabled) in 256 cycles. ``s_axis_tready`` rises at the
+   259th rising edge of ``core_clk`` after ``core_rst_n`` rises, the three
+   cycles beyond the clearing being spent in the reset synchronizer and the
+   registers around it. ``m_rec_tvalid`` and ``m_val_tvalid`` are low during reset, and
    everything in flight is lost. A register request that needs the core and
    reaches it during the reset or the initialization waits until the core is
    back. A request that is still up when the core reset ends, with no answer
