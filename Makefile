@@ -1090,7 +1090,7 @@ b1-cross-locked:
 	$(call cross_bench,$(B1_RTL),design.json,tests/cases,$(B1_CROSS)/b1_locked)
 	@folder=$(B1_CROSS)/b1_locked; runs=$$(wc -l < $$folder/runs.txt); \
 	if [ "$$(grep -c ' BENCH FAIL .*read 0004 gave 00000011, expected 00000001' $$folder/verdicts.txt)" -eq $$runs ] \
-		&& grep -q 'record 68 is 54002110, expected 52002003' $$folder/framing.log; then \
+		&& grep -q 'record 69 is 54002110, expected 52002003' $$folder/framing.log; then \
 		echo "the locked bench failed on B1's RTL in all $$runs runs, framing also on flow 41's request"; \
 	else echo "the locked bench did not fail on B1's RTL as expected"; exit 1; fi
 

@@ -27,7 +27,7 @@
      # bodies counted from two-digit and three-digit values
      for body_length in (89, 98, 189, 908):
          body = bytes(0x30 + index % 10 for index in range(body_length))
-@@ -806,12 +807,13 @@
+@@ -829,12 +830,13 @@
          length = 20 + (flow * 53) % 240
          inside = 1 + (flow * 11) % (length - 1)
          body = bytes(0x61 + (flow + index) % 26 for index in range(length))
@@ -45,7 +45,7 @@
          ]
      for step in range(5):
          for flow in range(128):
-@@ -821,7 +823,6 @@
+@@ -844,7 +846,6 @@
  def run_splits(slots):
      case = Case("splits", slots, seed=41)
      case.load_common()
@@ -53,7 +53,7 @@
      start = b"GET /s HTTP/1.1\r\n"
      # a name, a Content-Length value and a Host value cut by segment ends
      case.segment(30, start + b"Host: exa")
-@@ -858,6 +859,8 @@
+@@ -881,6 +882,8 @@
      # names longer than 16 bytes cut at a segment end
      case.segment(41, start + b"X-Forwarded-Proto: https\r\nX-Forwarded-Pr")
      case.segment(41, b"oto: http\r\nHost: long\r\n\r\n")
@@ -62,7 +62,7 @@
      return case
  
  
-@@ -1356,8 +1359,70 @@
+@@ -1379,8 +1382,74 @@
      return case
  
  
@@ -101,6 +101,10 @@
 +    add(b"HTTP/1.1 200 OK\r\nContent-Length: 4\r\nTransfer-Encoding: chunked\r\n\r\n4\r\nbody\r\n0\r\n\r\n"
 +        + following)
 +    add(b"HTTP/1.1 200 OK\r\nTransfer-Encoding: chunked\r\nContent-Length: 0\r\n\r\n0\r\n\r\n" + following)
++    # a response without a body ends at its header end, both fields or not
++    for start in (b"204 No Content", b"304 Not Modified", b"103 Early Hints"):
++        add(b"HTTP/1.1 " + start + b"\r\nContent-Length: 4\r\nTransfer-Encoding: chunked\r\n\r\n"
++            + b"HTTP/1.1 200 OK\r\nContent-Length: 0\r\nServer: s\r\n\r\n")
 +
 +    # both fields split by segment ends, with another flow between
 +    message = b"POST /s HTTP/1.1\r\nContent-Length: 3\r\nTransfer-Encoding: chunked\r\n\r\n" + chunks + following

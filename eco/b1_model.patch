@@ -8,7 +8,7 @@
  
  COUNTERS = [
      (0x0100, "BEATS"),
-@@ -377,7 +378,7 @@
+@@ -401,7 +402,7 @@
          if address == REG_ID:
              return ID_VALUE, 0
          if address == REG_CONFIG:
@@ -17,13 +17,13 @@
          if address == REG_STATUS:
              return 1, 0
          if REG_NAME0 <= address < REG_NAME0 + 32 and address % 4 == 0:
-@@ -745,7 +746,8 @@
-         if state.response or state.cl_seen or state.te_seen:
-             events.append((lane, "cut", None))
-             state.count_source = (beat_index, lane)
--        if state.te_seen and state.te_chunked:
+@@ -779,7 +780,8 @@
+             state.start_bytes = b""
+         elif state.switching:
+             self.go_opaque(state)
+-        elif state.te_seen and state.te_chunked:
 +        # Content-Length beside Transfer-Encoding makes the flow OPAQUE, as RFC 9112 section 6.1 advises
-+        if state.te_seen and state.te_chunked and not state.cl_seen:
++        elif state.te_seen and state.te_chunked and not state.cl_seen:
              state.phase = CHUNK_SIZE
              state.chunk_digits = 0
              state.chunk_value = 0
@@ -33,12 +33,12 @@
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
  
  from hdp_model import (  # noqa: E402
--    Beat, Block, CHUNK_DATA, EMPTY, HIT, LONG, MISS, REG_FLOW_CLEAR, REG_LOAD_CMD, REG_LOAD_HASH, REG_LOAD_INFO,
+-    Beat, Block, CHUNK_DATA, EMPTY, HIT, LONG, MISS, OPAQUE, REG_FLOW_CLEAR, REG_LOAD_CMD, REG_LOAD_HASH, REG_LOAD_INFO,
 +    Beat, Block, CHUNK_DATA, EMPTY, HIT, LONG, MISS, OPAQUE, REG_CONFIG, REG_FLOW_CLEAR, REG_LOAD_CMD, REG_LOAD_HASH, REG_LOAD_INFO,
      Request, START, STALL_COUNTERS, TAG_HIT, arbitration_rounds, beats_from_bytes, crc32c, pack_record, unpack_record,
  )
  from gen_cases import forged_name  # noqa: E402
-@@ -269,6 +269,34 @@
+@@ -317,6 +317,34 @@
      assert [unpack_record(record)["line"] for record in block.records] == [0, 0]
  
  

@@ -1,6 +1,6 @@
 --- a/rtl/hdp_framing.sv
 +++ b/rtl/hdp_framing.sv
-@@ -93,7 +93,8 @@
+@@ -103,7 +103,8 @@
              else if (first_digits[47:0] == '0) phase = PH_TRAILER;
              else phase = PH_CDATA;
          end else if (first_te_seen) begin
