@@ -61,6 +61,27 @@ Each base holds 155 clusters of spare gates on a 17.28 um grid (inverters, a
 buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2 and AO22, all x1) for
 further metal-only changes; B1 uses one of them.
 
+Responses framed by their request
+---------------------------------
+
+The block frames a response by its own bytes alone, as the specification's
+Framing section gives. RFC 9112 section 6.3 frames two more kinds of
+response by the request they answer, which travels the other way on the
+connection and which the block does not see:
+
+- A response to HEAD has no body, whatever its fields. The block takes its
+  Content-Length for a body and skips that many bytes of the responses after
+  it, and a HEAD response without the fields makes the flow OPAQUE.
+- A 2xx response to CONNECT turns the connection into a tunnel after its
+  header end. Without the fields the flow goes OPAQUE, as it should, but
+  with a Content-Length or Transfer-Encoding the block parses the tunnel's
+  bytes as HTTP.
+
+The parent sees the requests and must cover both. After a HEAD response it
+can end the segment at the response's header end and write the flow's ID to
+``FLOW_CLEAR``, so that the next segment starts from the reset state. After a
+2xx response to CONNECT it must send no more of that direction to the block.
+
 Outline and pins
 ----------------
 

@@ -125,8 +125,10 @@ Framing
 -------
 
 The block follows each flow's messages by their Content-Length and
-Transfer-Encoding fields, as the specification's Framing section gives. The
-revisions differ in one case, a message that carries both fields.
+Transfer-Encoding fields, as the specification's Framing section gives. A
+1xx response other than 101, a 204 and a 304 end at their header end whatever
+their fields, and a 101 makes the flow OPAQUE. The revisions differ in one
+case, a message that carries both fields.
 
 ========  ==========================================================
 revision  message with Content-Length and Transfer-Encoding
@@ -134,7 +136,8 @@ revision  message with Content-Length and Transfer-Encoding
 A0, B0    followed as chunked when the last token is ``chunked``,
           else OPAQUE
 B1        OPAQUE, counted in ``OPAQUE_EVENTS``, whatever the count
-          and the last token
+          and the last token, except where the status ends the
+          response at its header end
 ========  ==========================================================
 
 Records and value items are the same in every revision. A flow that is OPAQUE

@@ -135,21 +135,42 @@ Transfer-Encoding
 Host
    Nothing is decoded. The value bytes are forwarded, lowercased.
 
+The status code of a response is read from its start line when the first 13
+bytes of that line are ``HTTP/``, a digit, ``.``, a digit, SP, three digits
+and SP. They are compared exactly, because the name ``HTTP`` is
+case-sensitive (RFC 9112 section 2.3). Any other start line has no status
+code, ``HTTP/1.1 304`` followed by CRLF included.
+
 At the header end, the first rule that applies chooses the next phase:
 
+#. A status code from 100 to 199 other than 101, 204 or 304: START. RFC 9112
+   section 6.3 rule 1 ends such a response at its header end whatever its
+   fields, so Content-Length and Transfer-Encoding on it do not frame, and
+   their records and value items are sent as on any other block. RFC 9110
+   section 8.6 allows a Content-Length on a 304.
+#. Status code 101: OPAQUE (counted in ``OPAQUE_EVENTS``), whatever the
+   fields. The connection changes protocol after the header end.
 #. Transfer-Encoding present and its last token ``chunked``: CHUNK_SIZE. Any
    Content-Length is then ignored, as RFC 9112 section 6.3 allows.
-#. Transfer-Encoding present otherwise: OPAQUE (counted in
-   ``OPAQUE_EVENTS``).
+#. Transfer-Encoding present otherwise: OPAQUE (counted).
 #. Content-Length invalid, overflowing or duplicated: OPAQUE (counted).
 #. Content-Length present: BODY with the count, or START when it is 0.
 #. A request: START. A request without either field has no body.
 #. A response: OPAQUE (counted). Its body runs to the connection's close.
 
+A response is framed by its own bytes alone. RFC 9112 section 6.3 (rules 1
+and 2) also frames a response to HEAD and a 2xx response to CONNECT by their
+request, which the block does not see, so these follow the rules above. A
+HEAD response with a Content-Length is taken to have a body, and one without
+either field makes the flow OPAQUE. A 2xx response to CONNECT with a framing
+field is followed into the tunnel's bytes. The parent must cover both, as the
+Gallery-HDP integration notes describe (Responses framed by their request).
+
 These are the rules of A0 and B0, under which ``Content-Length: 3`` with
-``Transfer-Encoding: chunked`` is followed as chunked. B1 puts one rule ahead
-of them: a message that carries both fields makes the flow OPAQUE (counted),
-whether the count is valid or not and whatever the last token is. RFC 9112
+``Transfer-Encoding: chunked`` is followed as chunked. B1 puts one rule
+between rules 2 and 3: a message that carries both fields makes the flow
+OPAQUE (counted), whether the count is valid or not and whatever the last
+token is. A response under rule 1 still goes to START. RFC 9112
 section 6.1 asks that such a request be handled as an error and the
 connection closed after the response, and section 11.2 names the pair as the
 means of request smuggling. The records and value items of the header block
