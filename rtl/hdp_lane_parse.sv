@@ -897,8 +897,10 @@ module hdp_lane_parse
             end
         end
 
-        carried_match = base.status_match
-                     && carried_fit[(status_open && base.status_length <= 4'(STATUS_LENGTH)) ? int'(base.status_length) : 1];
+        carried_match = base.status_match;
+        for (int start_place = 1; start_place <= STATUS_LENGTH; start_place++) begin
+            if (32'(base.status_length) == start_place && !carried_fit[start_place]) carried_match = 1'b0;
+        end
 
         // status of a start line closed in the pass
         closed_kind = '0;
