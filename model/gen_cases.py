@@ -765,6 +765,14 @@ def run_framing(slots):
         stream = head + b"p" * pad + b"\r\n\r\n"
         assert (len(stream) + 9) % 16 == lane
         add(stream + not_modified + ok)
+    # short status lines that end in the beat they start in
+    for lane in range(3):
+        for line in (b"HTTP/1.1 304 \n", b"HTTP/1.1 204 \r\n"):
+            head = b"GET /q HTTP/1.1\r\nX-Pad: "
+            pad = (lane - len(head) - 4) % 16
+            stream = head + b"p" * pad + b"\r\n\r\n"
+            assert len(stream) % 16 == lane
+            add(stream + line + b"Etag: a\r\n\r\n" + ok)
     # status line cut by a segment end in every place, with another flow between
     between = flow
     flow += 1
