@@ -27,7 +27,7 @@
      # bodies counted from two-digit and three-digit values
      for body_length in (89, 98, 189, 908):
          body = bytes(0x30 + index % 10 for index in range(body_length))
-@@ -829,12 +830,13 @@
+@@ -837,12 +838,13 @@
          length = 20 + (flow * 53) % 240
          inside = 1 + (flow * 11) % (length - 1)
          body = bytes(0x61 + (flow + index) % 26 for index in range(length))
@@ -45,7 +45,7 @@
          ]
      for step in range(5):
          for flow in range(128):
-@@ -844,7 +846,6 @@
+@@ -852,7 +854,6 @@
  def run_splits(slots):
      case = Case("splits", slots, seed=41)
      case.load_common()
@@ -53,7 +53,7 @@
      start = b"GET /s HTTP/1.1\r\n"
      # a name, a Content-Length value and a Host value cut by segment ends
      case.segment(30, start + b"Host: exa")
-@@ -881,6 +882,8 @@
+@@ -889,6 +890,8 @@
      # names longer than 16 bytes cut at a segment end
      case.segment(41, start + b"X-Forwarded-Proto: https\r\nX-Forwarded-Pr")
      case.segment(41, b"oto: http\r\nHost: long\r\n\r\n")
@@ -62,7 +62,7 @@
      return case
  
  
-@@ -1379,8 +1382,74 @@
+@@ -1387,8 +1390,74 @@
      return case
  
  
