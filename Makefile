@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: register-bridge power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-b1 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails signoff-function clean-flow FORCE b1 b1-model b1-bench b1-coverage b1-records b1-records-fails b1-bench-fails a0-bench-on-b1-fails mutant23-proof mutant23-proof-fails record-latency record-latency-fails
+.PHONY: register-bridge power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-b1 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails flow-clear signoff-function clean-flow FORCE b1 b1-model b1-bench b1-coverage b1-records b1-records-fails b1-bench-fails a0-bench-on-b1-fails mutant23-proof mutant23-proof-fails record-latency record-latency-fails
 
 all: flow
 
@@ -728,8 +728,8 @@ OWN := scripts/own_check.sh
 # lets the others finish when one fails, and prints each step's start, end and seconds from build/ci/steps.txt.
 CI := build/ci
 CI_FLOW_STEPS := flow_checks floorplan_check_refuses synthesis placement floorplan_targets early equivalence
-CI_STEPS := model cases record_latency record_latency_refuses register_bridge gate_enables gate_enables_refuse \
-	mutant23_proof mutant23_proof_refuses function coverage b1_records b1_bench $(CI_FLOW_STEPS)
+CI_STEPS := model cases record_latency record_latency_refuses register_bridge flow_clear gate_enables \
+	gate_enables_refuse mutant23_proof mutant23_proof_refuses function coverage b1_records b1_bench $(CI_FLOW_STEPS)
 
 # Coverage has a sign-off run of its own, so that its simulator builds never wait for a core behind the mutants.
 # It is the longest step: the simulator takes about 10 and 14 minutes on one core for its two builds with line
@@ -749,6 +749,7 @@ ci_gate_enables = $(OWN) gate_enables $(MAKE) gate-enables GATE_RUNS=all SIM_THR
 ci_gate_enables_refuse = $(OWN) gate_enables_refuse $(MAKE) gate-enables-fails SIM_THREADS=2
 ci_mutant23_proof = $(OWN) mutant23_proof $(MAKE) mutant23-proof
 ci_mutant23_proof_refuses = $(OWN) mutant23_proof_refuses $(MAKE) mutant23-proof-fails
+ci_flow_clear = $(OWN) flow_clear $(MAKE) flow-clear
 ci_function = $(MAKE) signoff-function SIGNOFF_FUNCTION=lock,design,bench,mutants SIGNOFF_FUNCTION_JOBS=$(CI_FUNCTION_JOBS)
 ci_coverage = $(MAKE) signoff-function SIGNOFF_FUNCTION=coverage SIGNOFF_FUNCTION_OUT=build/signoff/coverage \
 	SIGNOFF_FUNCTION_JOBS=$(CI_COVERAGE_JOBS)
@@ -890,6 +891,28 @@ gate-enables-fails:
 		&& grep -q '^BENCH PASS' $$log; then \
 		echo "the gate-enable check refused the RTL whose bank read data registers capture every cycle"; \
 	else echo "the gate-enable check did not refuse the bank read data registers that capture every cycle (exit $$status)"; exit 1; fi
+
+# FLOW CLEAR
+# A directed testbench of FLOW_CLEAR against segments held in S0 and the skid buffer by the record output and by
+# extra passes, built for each SLOTS value in the simulator that sign-off uses. FLOW_CLEAR_RTL runs it on other
+# sources.
+FLOW_CLEAR := build/flow_clear
+FLOW_CLEAR_SLOTS ?= 1 3
+FLOW_CLEAR_RTL ?= $(RTL_FILES)
+FLOW_CLEAR_MODELS := $(SIM_MACROS) tb/macros/icg_lvt.v tb/macros/tie_lvt.v \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+flow-clear:
+	@verdict=0; for slots in $(FLOW_CLEAR_SLOTS); do \
+		out=$(FLOW_CLEAR)/slots$$slots; rm -rf $$out; mkdir -p $$out; \
+		verilator --binary --timing -Wno-fatal -j 3 --top-module flow_clear_tb -GSLOTS=$$slots -Mdir $$out/obj \
+			$(FLOW_CLEAR_RTL) $(FLOW_CLEAR_MODELS) tb/flow_clear_tb.sv > $$out/build.log 2>&1 \
+			|| { tail -20 $$out/build.log; echo "SLOTS=$$slots: the testbench did not build"; verdict=1; continue; }; \
+		timeout 600 $$out/obj/Vflow_clear_tb > $$out/run.log 2>&1; status=$$?; \
+		grep -E '^(MISS|SLOTS|FLOW CLEAR|%)' $$out/run.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^FLOW CLEAR PASS' $$out/run.log; then \
+			echo "SLOTS=$$slots: no FLOW CLEAR PASS (exit $$status)"; verdict=1; fi; \
+	done; exit $$verdict
 
 # MUTANT 23
 # Mutant 23 of sign-off's mutation check holds carried_csize at 1 in the lane parse's chunk-size digit accept and
