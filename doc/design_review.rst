@@ -239,13 +239,15 @@ Review of the flow-state forwarding
      - Ambiguities: passes of a beat with no valid lanes, which stage decides
        a pass end at a header end, what holds in a conflict cycle, the counter
        of a cycle with a framing wait and no output room, the wait of a
-       cleared flow, a clear at the edge its segment enters S1, and the edge
-       the record bound counts from.
+       cleared flow, a clear at the edge that accepts its segment's first
+       beat, and the edge the record bound counts from.
      - moderate
      - Settled in the specification as the RTL and model do them: one pass, S1
        with its own framed flag and name matcher, S0 to P5 hold, the wait
-       counter, no wait, the next segment, the S0 entry edge.
-     - model tests; ``review``, ``registers``, ``workload``
+       counter, no wait, the segment accepted at that edge, the S0 entry
+       edge.
+     - model tests; ``review``, ``registers``, ``workload``; the flow-clear
+       testbench
 
 Release 1.1 review
 ------------------
