@@ -124,9 +124,9 @@ Content-Length
    Anything else sets *invalid*. More than 15 digits (leading zeros counted) or
    a value of 2^48 or more sets *overflow*. Only the leading run of digits
    counts toward overflow, so ``x1234567890123456`` is invalid and does not
-   overflow, and ``1234567890123456x`` sets both. A second Content-Length line in
-   one header block sets *duplicate* on that line and later ones. The value is
-   the 48-bit count, or 0 when the line is invalid or overflows.
+   overflow, and ``1234567890123456x`` sets both. A second Content-Length
+   line in one header block sets *duplicate* on that line and later ones. The
+   value is the 48-bit count, or 0 when the line is invalid or overflows.
 Transfer-Encoding
    The value is a list of tokens separated by commas and OWS. A token is a
    run of bytes other than comma, SP and HTAB. The flow notes whether the last
@@ -143,7 +143,7 @@ code, ``HTTP/1.1 304`` followed by CRLF included.
 
 At the header end, the first rule that applies chooses the next phase:
 
-#. A status code from 100 to 199 other than 101, 204 or 304: START. RFC 9112
+#. Status code 204, 304, or 100 to 199 other than 101: START. RFC 9112
    section 6.3 rule 1 ends such a response at its header end whatever its
    fields, so Content-Length and Transfer-Encoding on it do not frame, and
    their records and value items are sent as on any other block. RFC 9110
