@@ -233,10 +233,10 @@ Register access during a core reset            Not acknowledged until the core i
 Register access during a register reset        Never acknowledged. Its effect in the core is
                                                free.
 ``FLOW_CLEAR`` during the flow's segment,      Takes effect at the flow's next segment, the
-also one still queued ahead of S1              first whose first beat is accepted at or after
-                                               the edge at which the mark is set.
-``FLOW_CLEAR`` set at the edge at which the    That segment starts from the reset state and
-first beat of the flow's segment is accepted   uses the mark up.
+also one still queued ahead of S1              first whose first beat is accepted after the
+                                               edge at which the mark is set.
+``FLOW_CLEAR`` set at the edge at which the    That segment is not reset. The mark stays for
+first beat of the flow's segment is accepted   the flow's next segment.
 Protocol error cutting a segment that started  The flow goes back to its saved state and the
 from a clear                                   mark stays, so its next segment starts from
                                                the reset state.

@@ -524,21 +524,22 @@ points to.
 Clearing a flow
 ~~~~~~~~~~~~~~~
 
-A write of ``FLOW_CLEAR`` marks the flow and is acknowledged at once. The mark
-goes to the flow's first segment whose first beat is accepted on ``s_axis`` at
-the edge at which the mark is set or later. The segment carries the mark
-through the skid buffer and S0, and at S1 it starts from the reset state
-(START, line 0), whether it would read the saved state, take the end state of a
-segment in flight or continue the live state. A segment accepted before the
-mark is set never takes it, however long it waits in the skid buffer or S0. The
-mark is used up when that segment ends with ``tlast``. If a protocol error cuts
-that segment, the flow goes back to its last saved state and the mark stays, so
-the flow's next segment again starts from the reset state. A clear that arrives
-while the flow's segment is open, also one that took a mark, is a new mark for
-its next segment. The mark is therefore in place for the first segment whose
-first beat is accepted after the acknowledge, as long as no segment of the flow
-starts while the write is under way. Software clears a flow when its connection
-closes.
+A write of ``FLOW_CLEAR`` marks the flow and is acknowledged at once. A
+segment takes its flow's mark when its first beat is accepted on ``s_axis``,
+and carries it through the skid buffer and S0. At S1 that segment starts from
+the reset state (START, line 0), whether it would read the saved state, take
+the end state of a segment in flight or continue the live state. A segment
+accepted before the mark is set never takes it, however long it waits in the
+skid buffer or S0. A segment whose first beat is accepted at the edge at which
+the mark is set does not take it either, and the mark stays for the next one.
+The mark is used up when that segment ends with ``tlast``. If a protocol error
+cuts that segment, the flow goes back to its last saved state and the mark
+stays, so the flow's next segment again starts from the reset state. A clear
+that arrives while the flow's segment is open, also one that took a mark, is a
+new mark for its next segment. The mark is therefore in place for the first
+segment whose first beat is accepted after the acknowledge, as long as no
+segment of the flow starts while the write is under way. Software clears a
+flow when its connection closes.
 
 Resets
 ------

@@ -29,7 +29,7 @@ module hdp_flow_state
     input  logic [6:0]                  accept_flow,
     input  logic                        accept_start,      // and starts a segment
     input  logic                        accept_cut,        // and cuts the open segment without tlast
-    output logic                        start_mark,        // the segment started at the last edge took a mark
+    output logic                        accept_mark,       // that segment starts from the reset state
 
     // PASSES OF SEGMENT-ENDING BEATS IN P2 TO P6
     input  logic                        p2_end,
@@ -231,46 +231,57 @@ module hdp_flow_state
     // CLEAR MARKS
     logic [127:0] marks;
 
-    // A segment takes its flow's mark in the cycle after its first beat is accepted, from registered copies of
-    // the acceptance, so that the 128 marks stay off the stream input's paths. The mark is removed at the next
-    // edge, and a clear of the same flow at that edge stays. A protocol error that cuts the segment which took
-    // a mark sets the mark again at the same point, since the flow then goes back to the state saved before
-    // the clear.
+    // A segment takes its flow's mark as its first beat is accepted. The mark is removed one cycle later and reads
+    // as removed until then. A clear of the same flow at the accepting edge stays. A protocol error that cuts the
+    // segment which took a mark sets the mark again, since the flow then goes back to the state saved before the
+    // clear. Both work from registered copies of the start, so that the stream input reaches the marks' read
+    // multiplexer but none of their 128 enables.
+    logic       taken;
+    logic [6:0] taken_flow;
     logic       started;           // a segment started at the last edge
-    logic [6:0] started_flow;
+    logic       started_mark;      // from a mark
     logic       started_cut;       // and cut the open segment
-    logic       open_marked;       // the open segment took a mark
+    logic       open_marked;       // the open segment started from a mark
     logic       restore;
     logic [6:0] restore_flow;
+    logic       start;
+
+    assign start = accept && accept_start;
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            taken <= 1'b0;
+            taken_flow <= '0;
             started <= 1'b0;
-            started_flow <= '0;
             open_marked <= 1'b0;
         end else begin
-            started <= accept && accept_start;
-            started_flow <= accept_flow;
-            if (started) open_marked <= start_mark;
+            taken <= start && !(clear_valid && clear_flow == accept_flow);
+            taken_flow <= accept_flow;
+            started <= start;
+            if (started) open_marked <= started_mark;
         end
     end
 
     always_ff @(posedge clk) begin
+        started_mark <= accept_mark;
         started_cut <= accept_cut;
-        if (started) restore_flow <= started_flow;
+        if (started) restore_flow <= taken_flow;
     end
 
     assign restore = started && started_cut && open_marked;
-    assign start_mark = started && marks[started_flow];
 
     always_ff @(posedge clk) begin
         if (rst) begin
             marks <= '0;
         end else begin
-            if (started) marks[started_flow] <= 1'b0;
+            if (taken) marks[taken_flow] <= 1'b0;
             if (restore) marks[restore_flow] <= 1'b1;
             if (clear_valid) marks[clear_flow] <= 1'b1;
         end
     end
+
+    assign accept_mark = accept_start
+                      && (marks[accept_flow] || (restore && restore_flow == accept_flow))
+                      && !(taken && taken_flow == accept_flow);
 
 endmodule

@@ -78,10 +78,7 @@ module hdp_front_end #(
     logic              input_last;
     logic              input_start;
     logic              input_cut;
-    logic              start_mark;        // for the beat accepted at the last edge
-    logic              fresh_pushed;      // that beat went into the skid buffer
-    logic              fresh_slot;
-    logic              fresh_loaded;      // that beat went straight into S0
+    logic              input_mark;
 
     assign accept = s_axis_tvalid && s_axis_tready;
     assign take_skid = s0_load && skid_count != 2'd0;
@@ -91,9 +88,7 @@ module hdp_front_end #(
 
     // SEGMENT START AT THE INPUT
     // A segment takes its flow's clear mark as its first beat is accepted, and carries it through the skid
-    // buffer and S0, so that a segment queued ahead of the clear never takes it. The flow state gives the mark a
-    // cycle later, so it is written into the beat's skid slot then, and a beat read in that cycle takes it
-    // directly.
+    // buffer and S0, so that a segment queued ahead of the clear never takes it.
     assign input_start = !input_started || input_last || s_axis_tid != input_flow;
     assign input_cut = input_started && !input_last && s_axis_tid != input_flow;
 
@@ -110,21 +105,6 @@ module hdp_front_end #(
             input_flow <= s_axis_tid;
             input_last <= s_axis_tlast;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            fresh_pushed <= 1'b0;
-            fresh_loaded <= 1'b0;
-        end else begin
-            fresh_pushed <= skid_push;
-            fresh_loaded <= take_input;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        fresh_slot <= skid_write;
-        if (fresh_pushed) skid_mark[fresh_slot] <= start_mark;
     end
 
     always_ff @(posedge clk) begin
@@ -149,6 +129,7 @@ module hdp_front_end #(
             skid_keep[skid_write] <= s_axis_tkeep;
             skid_flow[skid_write] <= s_axis_tid;
             skid_last[skid_write] <= s_axis_tlast;
+            skid_mark[skid_write] <= input_mark;
         end
     end
 
@@ -159,7 +140,6 @@ module hdp_front_end #(
     logic [6:0]   s0_flow;
     logic         s0_last;
     logic         s0_mark;           // the segment starts from the reset state
-    logic         s0_mark_kept;
     logic         s0_segment;
     logic         s0_reads;
     logic         s0_error;
@@ -180,7 +160,7 @@ module hdp_front_end #(
         next_keep = (skid_count != 2'd0) ? skid_keep[skid_read] : s_axis_tkeep;
         next_flow = (skid_count != 2'd0) ? skid_flow[skid_read] : s_axis_tid;
         next_last = (skid_count != 2'd0) ? skid_last[skid_read] : s_axis_tlast;
-        next_mark = (fresh_pushed && fresh_slot == skid_read) ? start_mark : skid_mark[skid_read];
+        next_mark = (skid_count != 2'd0) ? skid_mark[skid_read] : input_mark;
         // S0 keeps the flow and tlast of the last beat taken, also after it moved on
         next_reads = !previous_valid || next_flow != s0_flow;
         next_error = previous_valid && !s0_last && next_flow != s0_flow;
@@ -199,16 +179,10 @@ module hdp_front_end #(
         s0_keep <= next_keep;
         s0_flow <= next_flow;
         s0_last <= next_last;
+        s0_mark <= next_mark;
         s0_reads <= next_reads;
         s0_segment <= next_reads || !previous_valid || s0_last;
         s0_error <= next_error;
-    end
-
-    // A beat that went straight into S0 takes its mark in its first cycle there
-    assign s0_mark = fresh_loaded ? start_mark : s0_mark_kept;
-
-    always_ff @(posedge clk) begin
-        s0_mark_kept <= next_valid ? next_mark : s0_mark;
     end
 
     always_ff @(posedge clk) begin
@@ -647,7 +621,7 @@ module hdp_front_end #(
         .accept_flow    (s_axis_tid),
         .accept_start   (input_start),
         .accept_cut     (input_cut),
-        .start_mark     (start_mark),
+        .accept_mark    (input_mark),
         .p2_end         (p2_valid && p2_beat_last),
         .p2_flow        (p2_flow),
         .p3_end         (p3_valid && p3_beat_last),

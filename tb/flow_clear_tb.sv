@@ -233,7 +233,7 @@ module flow_clear_tb #(
     // TRIAL
     // The flow is left in HEADER, then segment X is sent, the flow is cleared and segment Y is sent after the
     // acknowledge, then segment Z. Y must start from the reset state. X starts from it only if its first beat
-    // was taken at or after the edge that set the mark.
+    // was taken after the edge that set the mark.
     task automatic prepare(logic [6:0] flow);
         string text;
         text = "GET / HTTP/1.1\r\n";
@@ -256,8 +256,8 @@ module flow_clear_tb #(
             fail($sformatf("%s: mark or S1 entry of X not seen", name));
             return;
         end
-        x_from_reset = x_edge >= set_edge;
-        if (x_edge < set_edge && enter_edge > set_edge) held_trials++;
+        x_from_reset = x_edge > set_edge;
+        if (x_edge <= set_edge && enter_edge > set_edge) held_trials++;
         seen = record_list(flow);
         expected = expected_list(x_from_reset);
         $display("%s: X taken at edge %0d, mark set at %0d, X in S1 at %0d, records%s", name, x_edge, set_edge,
