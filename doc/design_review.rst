@@ -244,8 +244,7 @@ Review of the flow-state forwarding
      - moderate
      - Settled in the specification as the RTL and model do them: one pass, S1
        with its own framed flag and name matcher, S0 to P5 hold, the wait
-       counter, no wait, the segment accepted at that edge, the S0 entry
-       edge.
+       counter, no wait, the flow's next segment, the S0 entry edge.
      - model tests; ``review``, ``registers``, ``workload``; the flow-clear
        testbench
 
