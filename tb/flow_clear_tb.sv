@@ -369,6 +369,44 @@ module flow_clear_tb #(
                            expected));
     endtask
 
+    // A core reset cuts segment W of the flow, whose last beat before it has no tlast. After the reset the flow is
+    // cleared, then segment X (the start line) and segments Y and Z follow. X is the first segment after the reset
+    // and takes the mark, so Y and Z continue it with lines 0 and 1.
+    task automatic core_reset_cut(logic [6:0] flow);
+        int    waited;
+        string seen;
+        string expected;
+        prepare(flow);
+        send(flow, "Wa:1\r\n", 1'b0);
+        drain();
+
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (6) @(posedge reg_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        waited = 0;
+        while (s_axis_tready !== 1'b1) begin
+            @(negedge core_clk);
+            waited++;
+            if (waited > ACCEPT_TIMEOUT) $fatal(1, "FLOW CLEAR FAIL s_axis_tready low after the core reset");
+        end
+        records.delete();
+
+        clear_flow(flow);
+        send(flow, "GET / HTTP/1.1\r\n");
+        send(flow, "Yb:2\r\n");
+        send(flow, "Zc:3\r\n");
+        drain();
+        trials++;
+        seen = record_list(flow);
+        expected = " 0/2 1/2";
+        $display("SLOTS=%0d cut by core reset: records%s", SLOTS, seen);
+        if (seen != expected)
+            fail($sformatf("SLOTS=%0d cut by core reset: flow %0d gave records%s, expected%s", SLOTS, flow, seen,
+                           expected));
+    endtask
+
     // RUN
     initial begin
         int fillers;
@@ -439,6 +477,8 @@ module flow_clear_tb #(
             end
         end
         back_to_back(flow);
+        flow++;
+        core_reset_cut(flow);
 
         $display("SLOTS=%0d: %0d trials, %0d with X taken before the mark and entering S1 after it, %0d with X %s",
                  SLOTS, trials, held_trials, same_edge_trials, "taken at the mark's edge");
