@@ -25,7 +25,7 @@ export NETLIST := $(FLOW)/1_synth.v
 
 FLOW_SCRIPTS := flow/common.tcl flow/config.tcl tools/layout_hooks.tcl
 
-.PHONY: register-bridge power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-b1 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails flow-clear signoff-function clean-flow FORCE b1 b1-model b1-bench b1-coverage b1-records b1-records-fails b1-bench-fails a0-bench-on-b1-fails mutant23-proof mutant23-proof-fails record-latency record-latency-fails
+.PHONY: register-bridge power-groups power-groups-fails b1-layout b1-wires-fails b0 b0-equivalence b0-equivalence-fails netlist-equivalence b0-transition b0-transition-fails handoff handoff-a0 handoff-b0 handoff-b1 handoff-fails all synth floorplan place cts route final gds flow power-sources clock-tree-check clock-tree-check-fails layout-figures layout-figures-fails scan-shift scan-shift-fails reset-x reset-x-fails b0-sizing b0-sizing-fails signoff picture early equivalence check-floorplan check-floorplan-fails flow-checks ci-flow test cases check-cases check-model gate-enables gate-enables-fails flow-clear flow-clear-fails signoff-function clean-flow FORCE b1 b1-model b1-bench b1-coverage b1-records b1-records-fails b1-bench-fails a0-bench-on-b1-fails mutant23-proof mutant23-proof-fails record-latency record-latency-fails
 
 all: flow
 
@@ -728,8 +728,8 @@ OWN := scripts/own_check.sh
 # lets the others finish when one fails, and prints each step's start, end and seconds from build/ci/steps.txt.
 CI := build/ci
 CI_FLOW_STEPS := flow_checks floorplan_check_refuses synthesis placement floorplan_targets early equivalence
-CI_STEPS := model cases record_latency record_latency_refuses register_bridge flow_clear gate_enables \
-	gate_enables_refuse mutant23_proof mutant23_proof_refuses function coverage b1_records b1_bench $(CI_FLOW_STEPS)
+CI_STEPS := model cases record_latency record_latency_refuses register_bridge flow_clear flow_clear_refuses \
+	gate_enables gate_enables_refuse mutant23_proof mutant23_proof_refuses function coverage b1_records b1_bench $(CI_FLOW_STEPS)
 
 # Coverage has a sign-off run of its own, so that its simulator builds never wait for a core behind the mutants.
 # It is the longest step: the simulator takes about 10 and 14 minutes on one core for its two builds with line
@@ -750,6 +750,7 @@ ci_gate_enables_refuse = $(OWN) gate_enables_refuse $(MAKE) gate-enables-fails S
 ci_mutant23_proof = $(OWN) mutant23_proof $(MAKE) mutant23-proof
 ci_mutant23_proof_refuses = $(OWN) mutant23_proof_refuses $(MAKE) mutant23-proof-fails
 ci_flow_clear = $(OWN) flow_clear $(MAKE) flow-clear
+ci_flow_clear_refuses = $(OWN) flow_clear_refuses $(MAKE) flow-clear-fails
 ci_function = $(MAKE) signoff-function SIGNOFF_FUNCTION=lock,design,bench,mutants SIGNOFF_FUNCTION_JOBS=$(CI_FUNCTION_JOBS)
 ci_coverage = $(MAKE) signoff-function SIGNOFF_FUNCTION=coverage SIGNOFF_FUNCTION_OUT=build/signoff/coverage \
 	SIGNOFF_FUNCTION_JOBS=$(CI_COVERAGE_JOBS)
@@ -770,6 +771,7 @@ ci-step-placement: ci-step-synthesis
 ci-step-b1_bench: ci-step-b1_records
 ci-step-gate_enables_refuse: ci-step-gate_enables
 ci-step-record_latency_refuses: ci-step-record_latency
+ci-step-flow_clear_refuses: ci-step-flow_clear
 ci-step-mutant23_proof_refuses: ci-step-mutant23_proof
 ci-step-floorplan_targets ci-step-early ci-step-equivalence: ci-step-placement
 
@@ -913,6 +915,21 @@ flow-clear:
 		if [ $$status -ne 0 ] || ! grep -q '^FLOW CLEAR PASS' $$out/run.log; then \
 			echo "SLOTS=$$slots: no FLOW CLEAR PASS (exit $$status)"; verdict=1; fi; \
 	done; exit $$verdict
+
+# The front end whose input_started is held at 1 (sign-off's mutant 90) judges the first segment after a core
+# reset by the flow and tlast of the last beat before it, and must be refused at SLOTS = 1 on the trial whose
+# segment the core reset cuts.
+flow-clear-fails:
+	@mkdir -p $(FLOW_CLEAR)/started
+	sed 's/^\( *input_started <= \)1'"'"'b0;/\11'"'"'b1;/' rtl/hdp_front_end.sv > $(FLOW_CLEAR)/started/hdp_front_end.sv
+	@! cmp -s rtl/hdp_front_end.sv $(FLOW_CLEAR)/started/hdp_front_end.sv
+	@$(MAKE) --no-print-directory flow-clear FLOW_CLEAR_SLOTS=1 FLOW_CLEAR=$(FLOW_CLEAR)/started \
+		FLOW_CLEAR_RTL="$(patsubst rtl/hdp_front_end.sv,$(FLOW_CLEAR)/started/hdp_front_end.sv,$(RTL_FILES))"; \
+	status=$$?; log=$(FLOW_CLEAR)/started/slots1/run.log; \
+	if [ $$status -ne 0 ] && grep -q '^MISS SLOTS=1 cut by core reset: flow [0-9]* gave records' $$log \
+		&& grep -q '^FLOW CLEAR FAIL' $$log; then \
+		echo "the flow-clear check refused the front end whose input_started is held at 1"; \
+	else echo "the flow-clear check did not refuse the front end whose input_started is held at 1 (exit $$status)"; exit 1; fi
 
 # MUTANT 23
 # Mutant 23 of sign-off's mutation check holds carried_csize at 1 in the lane parse's chunk-size digit accept and
