@@ -54,6 +54,32 @@ for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
   if {!$count} break
 }
 
+# ROOM FOR THE B1 PATCH
+# B1's metal-only patch puts a spare AO22x1 in front of the D pin of the framing decision's phase bit 2, about 45 ps
+# at SS, and its D cone of x1 LVT gates has less slack than that. The LVT cells of that cone take their SLVT twins,
+# so that B1 can keep setup with the spare gate in the path.
+set b1_phase_pin {u_front.u_framing.second_phase[2]$_DFFE_PP_/D}
+set b1_cone_paths 2000
+set b1_pin [get_pins -quiet $b1_phase_pin]
+if {[llength $b1_pin] != 1} { error "no pin $b1_phase_pin for B1's patch" }
+set cone 0
+set capture [get_full_name [get_cells -of_objects $b1_pin]]
+foreach end [find_timing_paths -path_delay max -to $b1_pin -group_path_count $b1_cone_paths \
+    -endpoint_path_count $b1_cone_paths -unique_paths_to_endpoint] {
+  foreach pin [[$end path] pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [$inst getName] eq $capture} continue
+    if {[dict exists $swapped [$inst getName]] || [$inst isDoNotTouch]} continue
+    set twin [slvt_twin $inst]
+    if {$twin eq ""} continue
+    dict set swapped [$inst getName] [[$inst getMaster] getName]
+    $inst swapMaster $twin
+    incr cone
+  }
+}
+puts [format "B1 patch room: %d cells of the D cone of %s to SLVT, slack there %.1f ps" $cone $b1_phase_pin \
+  [get_property $b1_pin slack_max]]
+
 # HOLD
 # A swap that leaves a hold end under its margin at the fast corner is taken back.
 set undone 0
