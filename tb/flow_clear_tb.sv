@@ -369,6 +369,56 @@ module flow_clear_tb #(
                            expected));
     endtask
 
+    // A protocol error cuts segment X of the flow, which took the mark, and a segment of another flow in HEADER
+    // is taken in the very next cycle, while the restored mark of the first flow is still in flight. The other
+    // flow must continue its header with line 5.
+    task automatic other_flow_after_cut(logic [6:0] flow, logic [6:0] other);
+        int    cut_edge;
+        string name;
+        string seen;
+        string expected;
+        prepare(other);
+        prepare(flow);
+        clear_flow(flow);
+        send(flow, "Xa:1\r\n", 1'b0);
+        send(BUSY_FLOW, ":\n");
+        cut_edge = accept_edge;
+        send(other, "Yb:2\r\n");
+        name = $sformatf("SLOTS=%0d other flow after a cut", SLOTS);
+        if (accept_edge != cut_edge + 1)
+            fail($sformatf("%s: flow %0d taken %0d edges after the cutting beat", name, other, accept_edge - cut_edge));
+        drain();
+        trials++;
+        seen = record_list(other);
+        expected = "";
+        for (int line = 0; line < HEADER_LINES; line++) expected = {expected, $sformatf(" %0d/1", line)};
+        expected = {expected, " 5/2"};
+        $display("%s: records%s", name, seen);
+        if (seen != expected) fail($sformatf("%s: flow %0d gave records%s, expected%s", name, other, seen, expected));
+    endtask
+
+    // Segment X took the mark and stays open without tlast while the input is idle with s_axis_tid on another
+    // flow, which AXI4-Stream allows while s_axis_tvalid is low. Y ends X and Z must continue it with line 1.
+    task automatic idle_on_other_flow(logic [6:0] flow);
+        string seen;
+        string expected;
+        prepare(flow);
+        clear_flow(flow);
+        send(flow, "Xa:1\r\n", 1'b0);
+        s_axis_tid = FILLER_FLOW;
+        repeat (4) @(negedge core_clk);
+        send(flow, "Yb:2\r\n");
+        send(flow, "Zc:3\r\n");
+        drain();
+        trials++;
+        seen = record_list(flow);
+        expected = expected_list(1'b1);
+        $display("SLOTS=%0d idle on another flow: records%s", SLOTS, seen);
+        if (seen != expected)
+            fail($sformatf("SLOTS=%0d idle on another flow: flow %0d gave records%s, expected%s", SLOTS, flow, seen,
+                           expected));
+    endtask
+
     // A core reset cuts segment W of the flow, whose last beat before it has no tlast. After the reset the flow is
     // cleared, then segment X (the start line) and segments Y and Z follow. X is the first segment after the reset
     // and takes the mark, so Y and Z continue it with lines 0 and 1.
@@ -477,6 +527,10 @@ module flow_clear_tb #(
             end
         end
         back_to_back(flow);
+        flow++;
+        other_flow_after_cut(flow, flow + 7'd1);
+        flow += 2;
+        idle_on_other_flow(flow);
         flow++;
         core_reset_cut(flow);
 
