@@ -916,20 +916,45 @@ flow-clear:
 			echo "SLOTS=$$slots: no FLOW CLEAR PASS (exit $$status)"; verdict=1; fi; \
 	done; exit $$verdict
 
-# The front end whose input_started is held at 1 (sign-off's mutant 90) judges the first segment after a core
-# reset by the flow and tlast of the last beat before it, and must be refused at SLOTS = 1 on the trial whose
-# segment the core reset cuts.
+# The refusals run the bench at SLOTS = 1 on a mutated copy of one source file, each in its own folder, and must
+# see it fail on the trial that the mutation breaks. A front end whose input_started is held at 1 (sign-off's
+# mutant 90) judges the first segment after a core reset by the flow and tlast of the last beat before it. Flow
+# state whose restored mark bypasses to every flow but its own (mutant 91) resets another flow that starts in the
+# cycle after a cut. Flow state that restores a mark without a segment start (mutant 94) takes s_axis_tid of an
+# idle input for a cutting beat.
+flow_clear_on = $(MAKE) --no-print-directory flow-clear FLOW_CLEAR_SLOTS=1 FLOW_CLEAR=$(1) \
+	FLOW_CLEAR_RTL="$(patsubst $(2),$(1)/$(notdir $(2)),$(RTL_FILES))"
+
 flow-clear-fails:
-	@mkdir -p $(FLOW_CLEAR)/started
+	@mkdir -p $(FLOW_CLEAR)/started $(FLOW_CLEAR)/bypass $(FLOW_CLEAR)/restore
 	sed 's/^\( *input_started <= \)1'"'"'b0;/\11'"'"'b1;/' rtl/hdp_front_end.sv > $(FLOW_CLEAR)/started/hdp_front_end.sv
 	@! cmp -s rtl/hdp_front_end.sv $(FLOW_CLEAR)/started/hdp_front_end.sv
-	@$(MAKE) --no-print-directory flow-clear FLOW_CLEAR_SLOTS=1 FLOW_CLEAR=$(FLOW_CLEAR)/started \
-		FLOW_CLEAR_RTL="$(patsubst rtl/hdp_front_end.sv,$(FLOW_CLEAR)/started/hdp_front_end.sv,$(RTL_FILES))"; \
+	sed 's/(restore && restore_flow == accept_flow)/(restore \&\& restore_flow != accept_flow)/' rtl/hdp_flow_state.sv \
+		> $(FLOW_CLEAR)/bypass/hdp_flow_state.sv
+	@! cmp -s rtl/hdp_flow_state.sv $(FLOW_CLEAR)/bypass/hdp_flow_state.sv
+	sed 's/^\( *assign restore = \)started && started_cut/\11'"'"'b1 \&\& started_cut/' rtl/hdp_flow_state.sv \
+		> $(FLOW_CLEAR)/restore/hdp_flow_state.sv
+	@! cmp -s rtl/hdp_flow_state.sv $(FLOW_CLEAR)/restore/hdp_flow_state.sv
+	@$(call flow_clear_on,$(FLOW_CLEAR)/started,rtl/hdp_front_end.sv); \
 	status=$$?; log=$(FLOW_CLEAR)/started/slots1/run.log; \
 	if [ $$status -ne 0 ] && grep -q '^MISS SLOTS=1 cut by core reset: flow [0-9]* gave records' $$log \
 		&& grep -q '^FLOW CLEAR FAIL' $$log; then \
 		echo "the flow-clear check refused the front end whose input_started is held at 1"; \
 	else echo "the flow-clear check did not refuse the front end whose input_started is held at 1 (exit $$status)"; exit 1; fi
+	@$(call flow_clear_on,$(FLOW_CLEAR)/bypass,rtl/hdp_flow_state.sv); \
+	status=$$?; log=$(FLOW_CLEAR)/bypass/slots1/run.log; \
+	if [ $$status -ne 0 ] && grep -q '^MISS SLOTS=1 other flow after a cut: flow [0-9]* gave records' $$log \
+		&& grep -q '^FLOW CLEAR FAIL' $$log; then \
+		echo "the flow-clear check refused the flow state whose restored mark bypasses to the other flows"; \
+	else echo "the flow-clear check did not refuse the flow state whose restored mark bypasses to the other flows" \
+		"(exit $$status)"; exit 1; fi
+	@$(call flow_clear_on,$(FLOW_CLEAR)/restore,rtl/hdp_flow_state.sv); \
+	status=$$?; log=$(FLOW_CLEAR)/restore/slots1/run.log; \
+	if [ $$status -ne 0 ] && grep -q '^MISS SLOTS=1 idle on another flow: flow [0-9]* gave records' $$log \
+		&& grep -q '^FLOW CLEAR FAIL' $$log; then \
+		echo "the flow-clear check refused the flow state that restores a mark without a segment start"; \
+	else echo "the flow-clear check did not refuse the flow state that restores a mark without a segment start" \
+		"(exit $$status)"; exit 1; fi
 
 # MUTANT 23
 # Mutant 23 of sign-off's mutation check holds carried_csize at 1 in the lane parse's chunk-size digit accept and
