@@ -345,9 +345,15 @@ or its clock-to-output arc on the chain's clock.
 Open items
 ----------
 
-- A0, B0 and B1 give ``SIGNOFF PASS`` under the release bars in release
-  1.2's release run (run 031). The block's pending list is empty. Setup at SS has
-  16.4 ps to spare in A0 and 16.9 ps in B0 and B1 (runs 027 to 029).
+- A0, B0 and B1 of release 1.3 give ``SIGNOFF PASS`` in a recording run
+  (run 032), which did not apply the release bars. The block's pending list
+  is empty. Setup at SS has 10.9 ps to spare in A0, 10.9 ps in B0 and
+  10.9 ps in B1.
+- With ``SLOTS`` = 3, a pass of two transfers emitted one cycle behind
+  another such pass leaves one cycle past the record bound (the
+  specification's Latency section). The product is built with ``SLOTS`` = 1.
+- A response to HEAD and a 2xx response to CONNECT are framed by their own
+  bytes (Responses framed by their request, above).
 - B1's limit: a framing name with whitespace before its colon is unknown in
   every revision (Revisions, above); the parent must reject such requests.
 - The SRAM views are typical only (above).

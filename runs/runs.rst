@@ -318,3 +318,15 @@ views are estimates.
      - none
      - 0 (deck: stock classes only)
      - 18,078 um2 of cells, 11,517 macros; 82.0 mW
+   * - `032 <032_release_1_3.rst>`_
+     - 22f1921
+     - release 1.3: the four mends of release 1.2's faults, laid out again;
+       make signoff with --record on the working build; SIGNOFF PASS on A0
+       (28 checks), B0 (29) and B1 (29); every own check passing;
+       make handoff of A0, B0 and B1
+     - +10.9 (sign-off); B0 +10.9, B1 +10.9
+     - 0
+     - +9.3 (sign-off, FF); B0 +2.7, B1 +2.7 (10 ps)
+     - 7 gcell edges over the adjusted capacity, with free tracks
+     - 0 (deck: stock classes only)
+     - 18,386 um2 of cells, 11,517 macros; 82.3 mW
