@@ -349,9 +349,11 @@ Open items
   (run 032), which did not apply the release bars. The block's pending list
   is empty. Setup at SS has 10.9 ps to spare in A0, 10.9 ps in B0 and
   10.9 ps in B1.
-- With ``SLOTS`` = 3, a pass of two transfers emitted one cycle behind
-  another such pass leaves one cycle past the record bound (the
-  specification's Latency section). The product is built with ``SLOTS`` = 1.
+- With ``SLOTS`` = 3, a run of passes of two record transfers, one a cycle,
+  misses the record bound: each pass leaves one cycle later than the one
+  before, so the fourth of four such passes is three cycles past it. The
+  specification's Latency section gives the rule. The product is built with ``SLOTS`` = 1 and
+  meets the bound on every record.
 - A response to HEAD and a 2xx response to CONNECT are framed by their own
   bytes (Responses framed by their request, above).
 - B1's limit: a framing name with whitespace before its colon is unknown in

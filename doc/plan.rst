@@ -440,8 +440,9 @@ of three records makes two, and a pass's first transfer can go straight into
 the output register, so its transfers can be valid in its cycles 11 and 12.
 Each transfer of an earlier pass that is not yet valid on ``m_rec_tdata`` in
 the pass's cycle 10 then delays them by one cycle, an exception to the bound
-above that no stall counter counts. A pass of two transfers emitted one cycle
-behind another such pass, for example, leaves one cycle late.
+above that no stall counter counts. In a run of passes of two transfers, one
+a cycle, each pass leaves one cycle later than the one before: the first meets
+the bound, the second is one cycle past it and the fourth three cycles past it.
 
 Hash and dictionary
 -------------------
