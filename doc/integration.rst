@@ -78,8 +78,9 @@ connection and which the block does not see:
   bytes as HTTP.
 
 The parent sees the requests and must cover both. After a HEAD response it
-can end the segment at the response's header end and write the flow's ID to
-``FLOW_CLEAR``, so that the next segment starts from the reset state. After a
+can end the segment at the response's header end, write the flow's ID to
+``FLOW_CLEAR`` and hold the flow's next segment until the write is
+acknowledged, so that the next segment starts from the reset state. After a
 2xx response to CONNECT it must send no more of that direction to the block.
 
 Outline and pins
@@ -207,7 +208,11 @@ The register port is a four-phase handshake on ``reg_clk``. The master holds
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` high until
 ``reg_ack`` rises, then lowers ``reg_req``, and the block lowers ``reg_ack``.
 ``reg_rdata`` and ``reg_err`` are valid while ``reg_ack`` is high. A request
-that reaches the core crosses two synchronizers each way.
+that reaches the core crosses two synchronizers each way. The master must
+lower ``reg_req`` while ``reg_rst_n`` is low, or the request is carried out
+again after the register reset. A read that meets a core reset can complete
+with ``reg_err`` set, even one that the core answered just before the reset,
+so the master reads again once ``STATUS`` bit 0 is 1.
 
 Scan
 ----

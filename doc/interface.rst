@@ -152,7 +152,8 @@ The port on ``reg_clk`` is a four-phase handshake. The master sets
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and holds them
 until ``reg_ack`` rises. ``reg_rdata`` and ``reg_err`` are valid while
 ``reg_ack`` is high. The master then lowers ``reg_req``, and the block lowers
-``reg_ack``. A new request may start once ``reg_ack`` is low.
+``reg_ack``. A new request may start once ``reg_ack`` is low. The master lowers
+``reg_req`` while ``reg_rst_n`` is low.
 
 Requests to addresses below 0x0010 are answered in the register domain.
 All others cross into the core domain through a two-flop synchronizer on the
@@ -224,14 +225,19 @@ Lookup of a name being inserted                The old set or the new entry, dec
                                                whether the lookup's round is before the way's
                                                write. Either is a correct outcome.
 Two register requests                          Never at once: the port carries one at a time.
-Register access during a core reset            Not acknowledged until the core is back,
-                                               unless the core answered it before the reset.
-                                               A request caught by the reset, whether raised
-                                               while the core is in reset or in flight when
-                                               the reset starts, completes with ``reg_err``
-                                               and no effect once the core is back.
-Register access during a register reset        Never acknowledged. Its effect in the core is
-                                               free.
+Register access during a core reset            Not acknowledged until the core is back. An
+                                               answer given before the reset still arrives
+                                               if a ``reg_clk`` edge sampled its acknowledge
+                                               first, which is not sure within about one
+                                               ``reg_clk`` period of the reset. Every other
+                                               request caught by the reset, raised while the
+                                               core is in reset or in flight when it starts,
+                                               completes with ``reg_err`` and no effect once
+                                               the core is back.
+Register access during a register reset        Never acknowledged, if the master lowers
+                                               ``reg_req`` during the reset as it must. Its
+                                               effect in the core is free. A request still
+                                               up after the reset is taken as a new one.
 ``FLOW_CLEAR`` during the flow's segment,      Takes effect at the flow's next segment, the
 also one still queued ahead of S1              first whose first beat is accepted after the
                                                edge at which the mark is set.

@@ -560,17 +560,25 @@ Core reset
    registers around it. ``m_rec_tvalid`` and ``m_val_tvalid`` are low during reset, and
    everything in flight is lost. A register request that needs the core and
    reaches it during the reset or the initialization waits until the core is
-   back. A request that is still up when the core reset ends, with no answer
-   on its way, was caught by the reset. It is never carried out, and the
-   bridge completes it with ``reg_err`` set once the core is back. A request
-   made during the initialization is carried out when the initialization
-   ends. The core reset does not clear the bridge's response, so an answer
-   that left the core before the reset still reaches the register side with
-   its data, which can happen while the core is in reset.
+   back. A request that is still up when the core reset ends was caught by
+   the reset. It is never carried out, and the bridge completes it with
+   ``reg_err`` set once the core is back. A request made during the
+   initialization is carried out when the initialization ends. The core
+   reset clears the bridge's acknowledge but not its response. An answer
+   whose acknowledge was sampled by a rising edge of ``reg_clk`` before the
+   reset cleared it reaches the register side with its data, which can
+   happen while the core is in reset. A core reset that takes hold less than
+   about one ``reg_clk`` period after the core answered can clear the
+   acknowledge first. The request is then still up when the core is back and
+   completes as a caught one, with ``reg_err`` and read data 0. A write in
+   that case was carried out, and the reset then cleared its effect.
 Register reset
    Clears the handshake state of the bridge's register side and ``reg_ack``.
    The stream is not disturbed. A request in flight may or may not take effect
-   in the core, and is never acknowledged. The held address and data keep
+   in the core, and is never acknowledged. The master must lower ``reg_req``
+   while ``reg_rst_n`` is low, because a request still up after the register
+   reset is taken as a new one: it is carried out again and acknowledged (a
+   ``LOAD_CMD`` held that way runs twice). The held address and data keep
    their values until the next request, because the core can still sample
    the cut request for a few cycles. The core drops a request whose level
    falls before it is answered. A caught request is then never answered, and
@@ -580,8 +588,9 @@ Register reset
 The minimum length of either reset is 4 cycles of ``core_clk`` and 4 cycles of
 ``reg_clk`` (0.8 us when the register clock runs at 5 MHz, 20 ns at 200 MHz).
 That covers both reset synchronizers. After a core reset of that length, an
-answer that left the core before it has reached the register side before the
-core is back. After a register reset of that length, the core has seen the
+answer whose acknowledge the register side sampled before the reset has
+reached the register side before the core is back. After a register reset of
+that length, the core has seen the
 cut request fall and withdrawn any acknowledge it raised for it before the
 register side starts the next request.
 
