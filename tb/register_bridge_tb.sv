@@ -14,6 +14,8 @@ module register_bridge_tb;
     localparam realtime CORE_PERIOD = 0.909;
     localparam int INIT_CYCLES = 256;
     localparam int ACK_LIMIT = 2000;            // register cycles
+    localparam int RESTART_LIMIT = 50;          // register cycles
+    localparam int RACE_DELAYS = 48;            // core cycles
     localparam int LOAD_SEGMENTS = 2500;
     localparam int COUNT_SEGMENTS = 46;
 
@@ -180,6 +182,16 @@ module register_bridge_tb;
         reg_ack_before = reg_ack;
     end
 
+    // ACKNOWLEDGE COUNT
+    int   reg_ack_rises;
+    logic reg_ack_seen = 1'b0;
+
+    always @(posedge reg_clk) begin
+        if (reg_ack === 1'b1 && reg_ack_seen !== 1'b1)
+            reg_ack_rises++;
+        reg_ack_seen = reg_ack;
+    end
+
     // REGISTER MASTER
     // Signals change a fifth of a nanosecond after the register edge
     task automatic reg_step();
@@ -204,12 +216,12 @@ module register_bridge_tb;
 
     // Wait for reg_ack, then lower the request and wait for the acknowledge to fall.
     task automatic reg_complete(output bit acked, output logic [31:0] rdata, output logic err,
-                                output bit ack_core_back);
+                                output bit ack_core_back, input int limit = ACK_LIMIT);
         acked         = 1'b0;
         rdata         = 'x;
         err           = 1'bx;
         ack_core_back = 1'b0;
-        for (int n = 0; n < ACK_LIMIT; n++) begin
+        for (int n = 0; n < limit; n++) begin
             @(posedge reg_clk);
             if (reg_ack === 1'b1) begin
                 acked         = 1'b1;
@@ -620,6 +632,123 @@ module register_bridge_tb;
         end_case();
     endtask
 
+    // CASE D
+    // A core reset at each core cycle after the core answers a read of LOAD_HASH. The answer arrives with its
+    // data if a register edge took the acknowledge first, or else the request is caught and completes with
+    // reg_err and data 0 once the core is back. Both outcomes must occur, so the race window is reached.
+    // bridge_ack is read inside the block only to time the reset, since no port shows when the core answers.
+    // At 200 MHz a register cycle is 5.5 core cycles, so register edges alternate between two core phases and the
+    // window is narrower than a core cycle there. Each delay is run from two consecutive register edges.
+    task automatic case_answer_raced();
+        logic [31:0] value;
+        logic [31:0] rdata;
+        logic        err;
+        bit          acked;
+        bit          back;
+        int          rises;
+        int          answered;
+        int          caught;
+        string       what;
+
+        start_case($sformatf("d core reset as the answer crosses at %0.0f MHz", 1000.0 / reg_period));
+        answered = 0;
+        caught   = 0;
+        for (int delay = 0; delay <= RACE_DELAYS; delay++) begin
+            for (int edge_index = 0; edge_index < 2; edge_index++) begin
+                value = 32'hD1D1_0000 | 32'(2 * delay + edge_index);
+                what  = $sformatf("reset %0d core cycles after the answer, register edge %0d", delay, edge_index);
+                write_expect(ADDR_LOAD_HASH, value, "LOAD_HASH set-up");
+
+                repeat (1 + edge_index)
+                    reg_step();
+                rises = reg_ack_rises;
+                reg_raise(1'b0, ADDR_LOAD_HASH, 32'd0);
+                fork
+                    begin
+                        wait (dut.u_regs.bridge_ack === 1'b1);
+                        repeat (delay)
+                            @(posedge core_clk);
+                        #0.1;
+                        core_reset_pulse();
+                    end
+                    reg_complete(acked, rdata, err, back);
+                join
+                wait_core_back();
+                reg_step();
+
+                if (acked && err === 1'b0 && rdata === value)
+                    answered++;
+                else if (acked && err === 1'b1 && rdata === 32'd0 && back)
+                    caught++;
+                else if (acked && err === 1'b1 && rdata === 32'd0)
+                    miss($sformatf("%s: reg_err before the core was back", what));
+                else if (acked)
+                    miss($sformatf("%s: read of LOAD_HASH gave %h with reg_err %b, wrote %h", what, rdata, err, value));
+                if (acked && reg_ack_rises - rises != 1)
+                    miss($sformatf("%s: %0d acknowledges", what, reg_ack_rises - rises));
+                if (delay == RACE_DELAYS && edge_index == 1 && answered == 0)
+                    miss("no read was answered with its data");
+                if (delay == RACE_DELAYS && edge_index == 1 && caught == 0)
+                    miss("no read was caught by the reset");
+                end_trial();
+            end
+        end
+        $display("BRIDGE NOTE %s: %0d answered with data, %0d caught with reg_err", case_name, answered, caught);
+        end_case();
+    endtask
+
+    // CASE E
+    // The master keeps a read or write of LOAD_HASH up through a register reset, the one place in the bench where
+    // reg_req does not fall with reg_rst_n. The bridge takes it as a new request once the reset ends.
+    task automatic case_held_through_reset();
+        logic [31:0] value;
+        logic [31:0] rdata;
+        logic        err;
+        bit          acked;
+        bit          back;
+        bit          write;
+        int          rises;
+        string       what;
+
+        start_case($sformatf("e request held through a register reset at %0.0f MHz", 1000.0 / reg_period));
+        for (int kind = 0; kind < 2; kind++) begin
+            write = kind == 1;
+            for (int start = 0; start <= 3; start++) begin
+                for (int hold = 4; hold <= 6; hold++) begin
+                    value = 32'hE1E1_0000 | 32'(100 * kind + 10 * start + hold);
+                    what  = $sformatf("%s held through a reset %0d cycles in, %0d long", write ? "write" : "read",
+                                      start, hold);
+                    if (!write)
+                        write_expect(ADDR_LOAD_HASH, value, "LOAD_HASH set-up");
+
+                    reg_step();
+                    reg_raise(write, ADDR_LOAD_HASH, write ? value : 32'd0);
+                    repeat (start)
+                        reg_step();
+                    reg_rst_n = 1'b0;
+                    repeat (hold)
+                        reg_step();
+                    reg_rst_n = 1'b1;
+                    rises = reg_ack_rises;
+                    reg_complete(acked, rdata, err, back, RESTART_LIMIT);
+                    repeat (8)
+                        reg_step();
+
+                    if (acked && err !== 1'b0)
+                        miss($sformatf("%s: reg_err %b", what, err));
+                    if (acked && !write && rdata !== value)
+                        miss($sformatf("%s: read %h, expected %h", what, rdata, value));
+                    if (acked && reg_ack_rises - rises != 1)
+                        miss($sformatf("%s: %0d acknowledges after the reset", what, reg_ack_rises - rises));
+                    if (write)
+                        read_expect(ADDR_LOAD_HASH, value, what);
+                    end_trial();
+                end
+            end
+        end
+        end_case();
+    endtask
+
     // RUN
     initial begin
         case_name = "set-up";
@@ -635,6 +764,14 @@ module register_bridge_tb;
         case_name  = "set-up at 25 MHz";
         full_reset();
         case_answer_wiped(66, 138, 12);
+        case_answer_raced();
+        case_held_through_reset();
+
+        reg_period = 5.0;
+        case_name  = "set-up at 200 MHz";
+        full_reset();
+        case_answer_raced();
+        case_held_through_reset();
 
         foreach (case_summary[i])
             $display("BRIDGE %s", case_summary[i]);
