@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed twice by engineers who had only the requirements and the
 plan, each working concrete cases through it. The flow-state forwarding of S5
-was reviewed again in the same way, and so were the SRAM clock gates and the
-fixed abstract of release 1.1. Every fault they could show is
+was reviewed again in the same way, and so were the SRAM clock gates, the
+fixed abstract of release 1.1 and the mends of release 1.3. Every fault they
+could show is
 listed here with the fix now in the specification and the bench run or flow run
 that covers it. The bench runs are named after their ``+test`` plusarg.
 
@@ -455,3 +456,75 @@ tie-low cell has one reader, so each bit can be set alone), scan, reset and
 ``reg_clk`` timing of the field; spare overlap with taps, halos and other
 spares; FIRM status through legalization, the clock tree and repair; tied
 inputs and antennas; leakage.
+
+Release 1.3 review
+------------------
+
+One reviewer with the requirements, the specification and the interface read
+the RTL change of the four mends (``FLOW_CLEAR`` at acceptance, the register
+bridge under either reset, the ``SLOTS`` = 3 record bypass and framing by
+status code) after run 032, and worked cases through it by reading and by
+short simulations: the three directed testbenches, a status-line probe on the
+bench at ``SLOTS`` 1 and 3 with and without back-pressure (25 start lines at
+every lane, split at every byte across beats and across segments, with and
+without framing fields), and a probe of the bridge's acknowledge against a core
+reset and a held request through a register reset. The status-line probe
+fails on release 1.2's RTL (40 of its 64 parts) and passes on release 1.3's.
+No fault of the parse, the framing, the clearing or the record output was
+found. The three faults are in what the documents promised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A read of ``LOAD_HASH`` with a core reset that takes hold right after
+       the core raises its acknowledge. The reset clears the acknowledge before
+       ``reg_clk`` samples it, so the request is still up when the core is
+       back and completes as caught, with ``reg_err`` and data 0 (at 25 MHz
+       in 78 of the bench's 98 trials with resets 0 to 48 core cycles after
+       the acknowledge, at 200 MHz in 1 of 98). The specification said such
+       an answer always arrives with its data.
+     - minor
+     - The specification, the interface and the integration notes give the
+       race: an answer arrives only if ``reg_clk`` sampled its acknowledge,
+       and a read that meets a core reset is read again.
+     - ``make register-bridge``, trials of a core reset 0 to 48 core cycles
+       after the acknowledge at 200 and 25 MHz, which fail unless both
+       outcomes occur
+   * - V2
+     - A read held up through a register reset is started again after it
+       and acknowledged; a ``LOAD_CMD`` held that way runs twice. The
+       documents said such a request is never acknowledged.
+     - minor
+     - The interface and the specification say the master lowers
+       ``reg_req`` while ``reg_rst_n`` is low, and that a request still up
+       after the reset is a new one.
+     - ``make register-bridge``, reads and writes held through a register
+       reset at 200 and 25 MHz
+   * - V3
+     - The integration notes' HEAD workaround wrote ``FLOW_CLEAR`` without
+       waiting for its acknowledge, so a next segment sent at once keeps the
+       HEAD response's body state and the mark lands on a later segment.
+     - text only
+     - The workaround holds the flow's next segment until the write is
+       acknowledged.
+     - ``make flow-clear`` (segment sent after the acknowledge starts from
+       the reset state); the workaround itself by reasoning only
+
+Looked for and not found: the mark read at acceptance on the skid and the direct
+path and carried with the beat; a clear at the accepting edge; the
+protocol-error restore and its bypass against later and other flows; the bridge's
+caught, loader and dropped states and the stability of the held command; the
+``SLOTS`` = 3 bypass against FIFO order, back-pressure and overwrite; the
+status pattern (exact case, three digits and a space), its bits in the saved
+state and lines longer than a beat; 204, 304, 1xx and 101 with valid, invalid,
+duplicate or no framing fields. Not done in the review: ``SLOTS`` = 2, a clear
+inside a start line, B1's patches on the mended framing (B1's bench and
+sign-off ran in run 032), a four-state check of the unreset bridge registers,
+and HEAD and CONNECT, which were read only.
