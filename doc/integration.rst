@@ -350,9 +350,9 @@ or its clock-to-output arc on the chain's clock.
 Open items
 ----------
 
-- A0, B0 and B1 of release 1.3 give ``SIGNOFF PASS`` in a recording run
-  (run 032), which did not apply the release bars. The block's pending list
-  is empty. Setup at SS has 10.9 ps to spare in A0, 10.9 ps in B0 and
+- A0, B0 and B1 of release 1.3 give ``SIGNOFF PASS`` with the release bars
+  from a clean checkout (run 033), with the figures recorded in run 032. The
+  block's pending list is empty. Setup at SS has 10.9 ps to spare in A0, 10.9 ps in B0 and
   10.9 ps in B1.
 - With ``SLOTS`` = 3, a run of passes of two record transfers, one a cycle,
   misses the record bound: each pass leaves one cycle later than the one

@@ -330,3 +330,14 @@ views are estimates.
      - 7 gcell edges over the adjusted capacity, with free tracks
      - 0 (deck: stock classes only)
      - 18,386 um2 of cells, 11,517 macros; 82.3 mW
+   * - `033 <033_release_1_3_release_run.rst>`_
+     - e68bc71
+     - release 1.3, release run from a clean checkout: make signoff with the
+       release bars; SIGNOFF PASS on A0 (29 checks), B0 (30) and B1 (30);
+       every own check passing; netlists and routed DEFs as run 032's
+     - +10.9 (sign-off); B0 +10.9, B1 +10.9
+     - 0
+     - +9.3 (sign-off, FF); B0 +2.7, B1 +2.7 (10 ps)
+     - 7 gcell edges over the adjusted capacity, with free tracks
+     - 0 (deck: stock classes only)
+     - 18,386 um2 of cells, 11,517 macros; 82.3 mW
